@@ -1,0 +1,331 @@
+Fredericia-FDC long-tail corrector: specification
+==================================================
+
+The block ``fdc`` removes the long-tail distortion of 16 flux lines. It takes
+the sequencer's waveform, decimated to 87.5 MS/s per line, as one 16-bit
+sample per cycle of the 1.4 GHz core clock, channels 0 to 15 in turn, and
+returns one 16-bit correction sample per cycle in the same channel order to
+the interpolators. The short-time-constant correction stays in the
+interpolators. The controller carries sixteen copies of the block.
+
+Each channel's correction is its input convolved with that channel's inverse
+tail response of P x 64 taps. We compute it by uniformly partitioned
+overlap-save convolution: 64-sample blocks, 128-point transforms with two real
+channels packed per complex transform, and P kernel partitions of 64 taps
+multiplied in P lanes and summed per bin. P is the parameter ``PARTITIONS``,
+planned at 6 (384 taps, 4.4 us of tail) and legal from 2 to 8.
+
+What is seen at the ports and registers is in the interface document. This
+document gives the schedule, the arithmetic, the units and memories, the
+latency and buffer counts, the control sequences, clocks and resets, the
+floorplan and the timing budget.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   in_* --> input window --> forward FFT --> split --> past-spectra delay line
+                                                           |
+                       P MAC lanes (kernel sets A/B) <-----+
+                                 |
+                            bin adder --> merge --> inverse FFT --> output buffer --> out_*
+
+Channels are packed in pairs. Pair j holds channel 2j in the real part and
+channel 2j+1 in the imaginary part. One forward transform of 128 points is
+due every 128 cycles, and the eight pairs share it in turn, so both
+transforms run back to back at one complex sample per cycle. After the split
+the two channels of a pair alternate, one spectrum value per cycle, and
+every lane works in every cycle.
+
+Frame and schedule
+------------------
+
+A frame is 1024 cycles, 64 samples of each channel. The frame counter locks
+to the first valid channel-0 sample after the clear sweep (the lock cycle
+T0), and from then on the schedule runs from the counter alone. All cycles
+below count from T0, and fc is the frame cycle (t - T0) mod 1024.
+
+* Sample n of channel c is at the port in cycle 16n + c.
+* The blocks of pair j begin at stream sample 8j + 64b, so the pairs' blocks
+  are staggered by 8 samples and one block ends every 128 cycles.
+* The forward transform of pair j's block b reads its window, samples
+  8j + 64b - 64 to 8j + 64b + 63 of both channels oldest first, one per cycle
+  from cycle t_s(j, b) = 1024b + 128j + 900. Pair 0 starts at fc = 900 and
+  pair j >= 1 at fc = 128j - 124 of the next frame.
+* Every slot from T0 on runs. The first is pair 1's block -1 at cycle 4,
+  whose window is mostly the zeros that the sweep left.
+
+The offset of 900 is the least that works for the worst pair, as the
+window proof below shows. It puts the wait for the slot at 0 to 14 cycles
+(2j cycles less for pair j than for pair 7).
+
+Input window proof
+^^^^^^^^^^^^^^^^^^
+
+The input window keeps 128 samples per channel, one full window, in two
+256x64 macros. Sample m of channel c lives in macro m[0] at word
+{c[3:2], m[6:1]}, bits 16 c[1:0] + 15 to 16 c[1:0]. The sample port is
+registered once, four channels are gathered, and the group word of channels
+4g to 4g+3 is written in cycle 16m + 4g + 4, or one cycle later when the
+transform reads the same macro in that cycle. The transform reads
+consecutive samples, so it alternates between the macros and a write never
+waits longer.
+
+* Written before read. The newest sample of the window, m = 8j + 64b + 63,
+  is written by the end of cycle 1024b + 128j + 1008 + 4g + 5 with g = j div 2.
+  The transform reads it in cycle t_s + 127 = 1024b + 128j + 1027. The worst
+  case, pairs 6 and 7 (g = 3), leaves one cycle between the write and the
+  read. Each older sample is written 16 cycles earlier and read one cycle
+  earlier, so its margin is larger.
+* Read before overwritten. Sample m = 8j + 64b - 64 + i (i = 0 to 63) is
+  read for the last time in cycle t_s(j, b) + i and is overwritten by sample
+  m + 128, written no earlier than cycle 1024b + 128j + 1028 + 16i + 4g. The
+  gap is 128 + 15i + 4g cycles, at least 128.
+
+Both hold for every pair and every block, so the schedule needs no check in
+hardware. The testbench checks the output of every channel, which would show
+any sample read early or late.
+
+Arithmetic
+----------
+
+The reference model (``model/fdc_arith.py`` for the datapath,
+``model/fdc_model.py`` for the block at its ports) is bit exact to this
+section, and the RTL is bit exact to the model.
+
+=======================  ===============  ==============================================================
+Step                     Word             Rule
+=======================  ===============  ==============================================================
+Input                    16 + 16 bits     Pair packed as real = channel 2j, imaginary = channel 2j+1
+Forward FFT stages       17 + 17 bits     Butterfly, then (x + 1) >> 1, then saturate to 17 bits
+Forward -j rotations     17 + 17 bits     (re, im) -> (im, -re), saturated
+Twiddle multiply         17 x 16 bits     Q2.14 twiddles, (a w + 2^13) >> 14, saturate
+Split                    16 + 16 bits     A = (Z[k] + conj Z[128-k]) / 2, B = (Z[k] - conj Z[128-k]) / 2j, halved as above, saturated to 16 bits
+Slot 0                   16 + 16 bits     A = (Re Z[0], Re Z[64]), B = (Im Z[0], Im Z[64]), saturated to 16 bits
+Kernel                   16 + 16 bits     Q1.15, slot 0 = (H[0], H[64])
+Lane product             33 + 33 bits     Full complex product; slot 0 = (Xr Hr, Xi Hi)
+Bin sum                  24 + 24 bits     Sum of P products, (s + 2^7) >> 8, saturate to 24 bits
+Merge                    25 + 25 bits     W[k] = A + jB, W[128-k] = conj A + j conj B; W[0] and W[64] from slot 0
+Inverse FFT stages       25 + 25 bits     Conjugate twiddles, +j rotations, halving as forward
+Output                   16 bits          Samples 64 to 127 of the inverse transform, saturated to 16 bits
+=======================  ===============  ==============================================================
+
+The forward transform is radix-2^2 with decimation in frequency: stage pairs
+of spans (64, 32), (16, 8) and (4, 2), a -j rotation of the last quarter of
+each group after the first stage of a pair, a twiddle multiply after the
+second, and a last stage of span 1. The inverse transform is its transpose,
+with decimation in time: span 1, then pairs (2, 4), (8, 16) and (32, 64) with
+the twiddle multiply before the first stage of a pair and a +j rotation
+between its stages. Each radix-2 stage halves, so the forward result is
+DFT/128 and the inverse result is the inverse DFT.
+
+Scaling follows from the formats. With X = DFT(x)/128 from the forward
+transform and H in Q1.15, the bin sum shifted by 8 is DFT(x) DFT(h) in
+sample units, so the inverse transform gives the convolution with no further
+scaling. A kernel whose spectrum stays inside the unit circle fits Q1.15,
+which a tail correction of a few percent always does.
+
+The forward words carry one guard bit. A packed pair at full scale reaches
+sqrt(2) times a single channel's range (Im X[1] = 41,712 for two full-scale
+square waves offset by 32 samples), which 17 bits hold, and the split's
+halving brings each channel back to 16 bits.
+
+Slot 0 packs two real values, DC in the real part and Nyquist in the
+imaginary part, for spectra and kernels alike. A lane forms the two real
+products Xr Hr and Xi Hi there and drops the cross products, and the merge
+unpacks slot 0 into W[0] and W[64]. Multiplying slot 0 as a complex bin would
+put A[0] H[64] into the Nyquist bin.
+
+The model is checked against a floating-point direct convolution
+(``model/check_model.py``), with DC, Nyquist, full-scale two-channel and
+random cases.
+
+Units and memories
+------------------
+
+=======================  ===================  ==========================================================  ===================================
+Unit                     Module               Work per cycle                                              Memories
+=======================  ===================  ==========================================================  ===================================
+Schedule                 ``fdc_schedule``     Lock, frame counter, slots and tags, sweep, swap, re-lock    none
+Control                  ``fdc_csr``          APB slave, registers, kernel loader, crossing                none
+Input window             ``fdc_input_window`` Gathers 4 channels into a word, reads 32 bits for the FFT   2 x 256x64
+Forward FFT              ``fdc_fft_forward``  Radix-2^2 SDF, decimation in frequency                      1 x 64x64 1R1W (span-64 delay)
+Split                    ``fdc_split``        Reorders and separates the two real channels               1 x 128x64 1R1W
+Past-spectra delay line  ``fdc_spectra_delay`` One 256-bit read and one write-back, banks alternating      4 x 256x256
+MAC lane (P)             ``fdc_mac_lane``     Kernel read, 3 select levels, 16-bit complex multiply      2 x 256x128 (sets A and B)
+Bin adder                ``fdc_bin_adder``    Sums the P products of one bin                             none
+Merge                    ``fdc_merge``        Forms the packed spectrum in bit-reversed order             1 x 128x64 1R1W
+Inverse FFT              ``fdc_fft_inverse``  Radix-2^2 SDF, decimation in time                           1 x 64x64 1R1W (span-64 delay)
+Output buffer            ``fdc_output_buffer`` Discards the first 64 outputs, holds and drains blocks      2 x 256x64
+=======================  ===================  ==========================================================  ===================================
+
+Every memory sits behind a wrapper (``fdc_sram_256x128``, ``fdc_sram_256x256``,
+``fdc_sram_256x64``, ``fdc_regfile_64x64``, ``fdc_regfile_128x64``), and so do
+the clock gate (``fdc_clock_gate``) and the synchronisers (``fdc_sync``,
+``fdc_reset_sync``). The macros are the kit's ``fakeram_256x128``,
+``fakeram7_256x256``, ``fakeram_256x64``, ``fakeregfile_64x64`` and
+``fakeregfile_128x64``: 2P + 12 macros, 24 at P = 6. The kit set-up script
+builds the macro set from the installed kit and leaves the withdrawn 2048x39
+macro out, and a check fails on any netlist, DEF or GDS that holds one.
+
+Streams and slot order
+^^^^^^^^^^^^^^^^^^^^^^
+
+Units pass blocks as streams of 128 cycles with a valid bit, a first-cycle
+mark and a tag {set, block parity, pair} that stays with the block. Each unit
+has a fixed latency from its input's first cycle to its output's.
+
+The forward transform leaves in bit-reversed order, and the split needs bins
+k and 128 - k together. It takes the 64 slots in the order in which both
+their bins have arrived (0, 32, 48, 16, 24, 40, 56, 8, ... , 31, 33, 63, 1;
+the full table is ``slot_order`` in the model), and reads the reorder memory
+once per cycle: bin k at 33 + 2m and bin 128 - k at 34 + 2m after the
+transform's first output, for the slot at place m. 33 is the least offset at
+which every bin has been written before its read, and no bin is overwritten
+by the next transform before its read (33 cycles to spare). The split then
+emits channel 2j and channel 2j+1 of each slot in turn.
+
+The merge writes W[k] and W[128-k] of each slot into its reorder memory in
+two cycles and reads them back in bit-reversed order for the inverse
+transform, position p at 64 + p cycles after its first input, again the
+least offset that works, with 33 cycles to spare against the next block.
+
+Word layouts
+^^^^^^^^^^^^
+
+* Past spectra. One 256-bit word per channel and slot holds X(k-1) to
+  X(k-8) of the seven previous blocks, X(k-1) in bits 31:0. Even channels
+  live in banks 0 (pairs 0 to 3) and 1 (pairs 4 to 7), odd channels in banks
+  2 and 3, at address {pair[1:0], m}. Because the split alternates channels,
+  a bank is read in one cycle and written back in the next. The write-back
+  shifts the word by one spectrum and inserts the current X(k).
+* Kernel. Per lane, set A and set B each have a 256x128 macro. A word holds
+  four coefficients in processing order, at address {pair, m[5:1]}: bits
+  31:0 channel 2j at place 2q, 63:32 channel 2j+1 at 2q, 95:64 channel 2j at
+  2q+1 and 127:96 channel 2j+1 at 2q+1. The macro of the block's set is read
+  in every cycle, and two levels of word select and one of set select feed
+  the multiplier register with no register between. The other set's macro is
+  never read by the datapath, so the loader can read-modify-write it at any
+  time (the macro has no write mask).
+* Output buffer. 128 samples per channel in two 256x64 macros, macro
+  pair[2], address {pair[1:0], m[6:1]}, each word holding samples m and m+1
+  (m even) of both channels of a pair. Writes happen in odd frame cycles and
+  reads in even ones, so they never meet on a macro.
+
+Latency and buffers
+-------------------
+
+The latency is exactly 640 cycles from a block's last input sample to the
+block's first correction sample, for every channel, every P and either set.
+The sequencer's direct path is built on this figure, so the output buffer
+holds each block until it is due, and the drain runs from the frame counter
+alone: channel c's sample m leaves in cycle T0 + 1648 + 16m + c. The
+processing latency only has to be short enough.
+
+Buffer sizing
+^^^^^^^^^^^^^
+
+We size both buffers by counting each 64-sample burst against the one-in-16
+drain cycle by cycle and taking the peak, the method of "Sizing a FIFO from
+Burst Arithmetic" (model answer). As its note on the last word says, the
+count must hold at the edge where a write and a read meet, so we count a
+sample from the cycle after its write until the cycle in which its last read
+is issued.
+
+* Input window. A channel's samples arrive one in 16 cycles and are released
+  64 at once, one per cycle, when the next block's transform reads its old
+  half. The worst channel, channel 0 at fc = 897, holds 121 samples of its
+  128 places.
+
+Control
+-------
+
+Clear sweep
+^^^^^^^^^^^
+
+A sweep writes zeros at one address of every swept memory per cycle, 256
+cycles in all. After a core reset it clears both kernel sets, the input
+windows and the past spectra. Setting ``ENABLE`` and a re-lock clear only
+the input windows and the past spectra, so loaded kernels are kept. Kernel
+accesses during any sweep complete with PSLVERR, which keeps a write from
+landing behind the sweep pointer and being cleared later.
+
+The output buffer and the reorder and delay memories are never swept. Every
+word of them is written before it is read for a valid output, and the output
+stage forces the sample to zero while ``out_valid`` is low, so the random
+contents of an unwritten memory never reach a port.
+
+Lock and re-lock
+^^^^^^^^^^^^^^^^
+
+The schedule stops on disable and on re-lock. Stopping flushes every unit
+(valid bits cleared), completes a pending swap, and starts a sweep. Only
+after the sweep does the block accept a new lock, on a valid channel-0
+sample. This keeps transforms of the old schedule from writing stale spectra
+behind the sweep, and the lock sample is never one that the sweep refuses.
+The interface document gives the exact cycles (R + 3, R + 4 and R + 300).
+
+Set swap
+^^^^^^^^
+
+A swap requested while locked arms at the next frame start. The block whose
+first sample is the frame start's (pair 0's block at fc = 900 of that frame)
+is the first to take the new set, and every later block of every pair takes
+it too, because the transforms run in the order in which the blocks end.
+Pairs 1 to 7 change at their own block boundaries within the frame. The set
+travels with each block as a tag, so the lanes read the old set's macro for
+old blocks and the new one for new blocks. ``SWAP_PENDING`` clears only
+after the last old-set product has left the bin adder, and kernel writes are
+refused until then.
+
+While the block is not locked its pipeline is empty, so a swap completes at
+once for every pair. Software can therefore load the first set and make it
+active before it enables streaming.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` (714 ps) and ``pclk`` (10 ns) are asynchronous. Every access crosses
+through one four-phase request and acknowledge handshake, with address and
+data held in ``pclk`` registers while the request is up. Each side returns
+its own level to zero in reset and waits for the other side's level to be
+zero before it starts again, so either side can be reset alone.
+
+Each reset pin feeds a synchroniser of two asynchronously cleared flops
+followed by two plain flops. The synchronous resets and the clock-gate
+overrides are driven from the last plain flop, so reset both enters and
+leaves every register on a clock edge and is timed. Without the plain flops
+an assertion a few hundred picoseconds before a ``pclk`` edge could reset
+the address and data registers of a request but not the request itself,
+and the core would carry out a corrupted write. The minimum reset length of
+50 ns covers the four flops of either domain and the three ``pclk`` cycles
+that the APB side needs to see a core reset.
+
+Registers use synchronous reset, since no ASAP7 scan flop has an
+asynchronous reset. The clock gates are ICG cells with the test enable tied
+to ``scan_en``, and the gate wrapper forces its enable while its domain's
+reset is asserted, so every register behind a gate sees clock edges during
+reset. In scan mode the reset pins drive the resets directly.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns
+and 16 chains are shifted, 15 on ``clk`` and one on ``pclk``, stitched by
+location after global placement. No chain ends on a synchroniser's first
+stage.
+
+Verification
+------------
+
+* Reference model and its check against a floating-point direct convolution.
+* Unit testbenches of the FFTs, the spectral units and the control unit
+  against the model's functions.
+* The block testbench, written from the interface document, reads the cases
+  that the model writes into ``tests/cases`` and compares every output cycle.
+  Its runs are a sustained workload (throughput and latency figures, and the
+  activity for power), a start at every channel phase with the high-water
+  marks, the review cases, a set swap with a kernel write right after
+  pending clears, start-up with loads before enable, a slip and re-lock, sync
+  errors, each reset alone and both together, resets in every cycle of a
+  transfer, and APB errors.
+* A scan shift simulation through all 16 chains of the routed netlist, and a
+  four-state simulation in which no control output is unknown after reset.

@@ -1,0 +1,20 @@
+// Single-port 256x256 SRAM behind the project's own port names.
+module fdc_sram_256x256 (
+  input  wire             clk,
+  input  wire             enable,      // read or write in this cycle
+  input  wire             write,
+  input  wire [7:0]       address,
+  input  wire [255:0]     write_data,
+  output wire [255:0]     read_data    // one cycle after the read
+);
+
+  fakeram7_256x256 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
