@@ -1,0 +1,344 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+import time
+
+import numpy as np
+
+import fdc_model as model
+
+PARTITIONS = 6
+CHANNELS = model.CHANNELS
+FULL_SCALE = 32767
+KERNEL_LINE_LIMIT = 1600
+NEXT_LINE_LIMIT = 40        # loaded over APB during the run, before frame F - 1 ends
+
+
+class Case:
+    def __init__(self, name, length):
+        self.name = name
+        self.length = length
+        self.trace = [(0, 0, 0)] * length
+        self.taps = [None] * CHANNELS
+        self.next_taps = [None] * CHANNELS
+        self.swap_frame = 0
+        self.lock = None
+        self.relock = None
+        self.counts = (0, 0, 0)    # sync errors, empty cycles, re-locks
+
+    def kernels(self):
+        return (model.kernel_set(self.taps, PARTITIONS), model.kernel_set(self.next_taps, PARTITIONS))
+
+    def run(self):
+        return model.run(self.trace, self.kernels(), self.swap_frame, PARTITIONS)
+
+
+# SIGNALS
+
+def band_limited(rng, length, deviation, taps=24):
+    noise = rng.standard_normal(length + taps)
+    window = np.hanning(taps)
+    smooth = np.convolve(noise, window / np.sqrt(np.sum(window ** 2)), mode="valid")[:length]
+    return smooth * deviation
+
+
+def square_pulses(rng, length, count):
+    pulses = np.zeros(length)
+    for _ in range(count):
+        start = rng.integers(0, length - 8)
+        width = rng.integers(8, 97)
+        pulses[start:start + width] += rng.choice([-1, 1]) * rng.uniform(4000, 16000)
+    return pulses
+
+
+def flux_stream(rng, length):
+    """Per-channel band-limited random waveforms with square flux pulses."""
+    signals = []
+    for _ in range(CHANNELS):
+        wave = band_limited(rng, length, rng.uniform(1500, 5000))
+        wave += square_pulses(rng, length, max(1, length // 120))
+        signals.append(wave)
+    return clip(np.array(signals))
+
+
+def clip(values):
+    return np.clip(np.rint(values), -FULL_SCALE - 1, FULL_SCALE).astype(int)
+
+
+def full_scale_square(length, period, offset=0):
+    phase = ((np.arange(length) + offset) // (period // 2)) % 2
+    return np.where(phase == 0, FULL_SCALE, -FULL_SCALE - 1)
+
+
+def place_stream(case, lock, signals):
+    """Round-robin stream of the signals from the lock cycle on, channel 0 first."""
+    for t in range(lock, case.length):
+        channel = (t - lock) % CHANNELS
+        case.trace[t] = (1, channel, int(signals[channel][(t - lock) // CHANNELS]))
+    case.lock = lock
+
+
+# KERNELS
+
+def tail_taps(rng):
+    """Direct path, a short tail inside lane 0 and a long exponential tail over every lane."""
+    n = np.arange(PARTITIONS * model.BLOCK)
+    short_tail = rng.choice([-1, 1]) * rng.uniform(5e-4, 2e-3) * np.exp(-n / rng.uniform(4, 16))
+    short_tail[model.BLOCK:] = 0
+
+    # Keep the long tail near 5e-6 per tap, so lanes 1 to 5 round to a few non-zero slots
+    # and a whole set stays under the kernel file limit.
+    long_tail = rng.choice([-1, 1]) * rng.uniform(2.5e-6, 5e-6) * np.exp(-n / rng.uniform(150, 600))
+    taps = short_tail + long_tail
+    taps[0] += rng.uniform(0.80, 0.95)
+    return taps
+
+
+def two_tap_taps(rng, dc, nyquist):
+    """Lane 0 holds a two-tap kernel of the given DC and Nyquist gains, later lanes small band-pass bumps."""
+    taps = np.zeros(PARTITIONS * model.BLOCK)
+    taps[0] = (dc + nyquist) / 2
+    taps[1] = (dc - nyquist) / 2
+    n = np.arange(model.BLOCK)
+    for p in range(1, PARTITIONS):
+        centre = rng.integers(8, 57)
+        bump = np.kaiser(model.BLOCK, 6) * np.cos(2 * np.pi * centre * n / 128 + rng.uniform(0, np.pi))
+        taps[p * model.BLOCK:(p + 1) * model.BLOCK] = bump / np.abs(bump).sum() * 2e-3
+    return taps
+
+
+def bump_taps(lane, gain):
+    """Low-pass Kaiser bump in one lane."""
+    taps = np.zeros(PARTITIONS * model.BLOCK)
+    window = np.kaiser(model.BLOCK, 5)
+    taps[lane * model.BLOCK:(lane + 1) * model.BLOCK] = window / window.sum() * gain
+    return taps
+
+
+# CASES
+
+def workload():
+    case = Case("workload", 8200)
+    rng = np.random.default_rng(1001)
+    case.taps = [tail_taps(rng) for _ in range(CHANNELS)]
+    signals = flux_stream(rng, case.length // CHANNELS + 1)
+    for t in range(7):
+        case.trace[t] = (1, 9 + t, int(rng.integers(-2000, 2000)))
+    place_stream(case, 7, signals)
+    return case
+
+
+def short():
+    # Lines 0 to 14 carry channels 1 to 15 before the first channel-0 sample, so that
+    # dropping the first k lines (k = 0 to 15) starts the stream at every phase.
+    case = Case("short", 3800)
+    rng = np.random.default_rng(1002)
+    case.taps = [tail_taps(rng) for _ in range(CHANNELS)]
+    signals = flux_stream(rng, case.length // CHANNELS + 1)
+    for t in range(15):
+        case.trace[t] = (1, t + 1, int(signals[t + 1][0]))
+    place_stream(case, 15, signals)
+    return case
+
+
+def review():
+    case = Case("review", 6000)
+    rng = np.random.default_rng(1003)
+    length = case.length // CHANNELS + 1
+    signals = np.zeros((CHANNELS, length), dtype=int)
+
+    # slot 0 gains and packed full scale
+    signals[0] = 1000
+    signals[1] = -2000
+    signals[2] = full_scale_square(length, 128)
+    signals[3] = full_scale_square(length, 128, 32)
+    case.taps[0] = two_tap_taps(rng, 0.77, 0.49)
+    case.taps[1] = two_tap_taps(rng, 0.49, 0.77)
+    case.taps[2] = tail_taps(rng)
+    case.taps[3] = tail_taps(rng)
+
+    # Nyquist tones and constants
+    alternate = np.where(np.arange(length) % 2 == 0, 1, -1)
+    signals[4] = 20000 * alternate
+    signals[5] = -12000
+    signals[6] = FULL_SCALE * alternate
+    signals[7] = FULL_SCALE
+    for c in range(4, 8):
+        case.taps[c] = two_tap_taps(rng, rng.uniform(0.3, 0.9), rng.uniform(-0.9, 0.9))
+
+    # full-scale inputs
+    signals[8] = np.where(rng.integers(0, 2, length) == 1, FULL_SCALE, -FULL_SCALE - 1)
+    signals[9] = np.where(rng.integers(0, 2, length) == 1, FULL_SCALE, -FULL_SCALE - 1)
+    signals[10] = clip(FULL_SCALE * np.sin(2 * np.pi * 5 * np.arange(length) / 128))
+    signals[11] = clip(FULL_SCALE * np.cos(2 * np.pi * 37 * np.arange(length) / 128))
+    signals[12] = full_scale_square(length, 16)
+    signals[13] = full_scale_square(length, 16, 3)
+    signals[14] = full_scale_square(length, 128, 64)
+    signals[15] = full_scale_square(length, 128, 96)
+    for c in range(8, CHANNELS):
+        case.taps[c] = tail_taps(rng)
+
+    # A DC gain above one drives channel 15 into output saturation.
+    case.taps[15] += bump_taps(1, 0.5)
+
+    place_stream(case, 3, signals)
+    return case
+
+
+def swap():
+    # The next set has a few words on one channel of every pair, short enough to load over
+    # APB while running. Every other channel drops to zero correction from frame F on.
+    case = Case("swap", 7300)
+    rng = np.random.default_rng(1004)
+    case.taps = [tail_taps(rng) for _ in range(CHANNELS)]
+    for j in range(model.PAIRS):
+        case.next_taps[2 * j + j % 2] = bump_taps(j % PARTITIONS, (-1) ** j * 1e-3)
+    case.swap_frame = 3
+    signals = flux_stream(rng, case.length // CHANNELS + 1)
+    place_stream(case, 2, signals)
+    return case
+
+
+def relock():
+    # One empty cycle at the slip, after which each channel arrives one cycle late.
+    case = Case("relock", 9000)
+    rng = np.random.default_rng(1005)
+    case.taps = [tail_taps(rng) for _ in range(CHANNELS)]
+    signals = flux_stream(rng, case.length // CHANNELS + 1)
+    lock = 5
+    slip = 3000
+    for t in range(case.length):
+        element = t - lock if t < slip else t - lock - 1
+        if t == slip or element < 0:
+            continue
+        index = element // CHANNELS
+        if index < signals.shape[1]:
+            case.trace[t] = (1, element % CHANNELS, int(signals[element % CHANNELS][index]))
+    case.lock = lock
+    first_stray = next(t for t in range(slip + 1, case.length) if (t - lock) % CHANNELS == 1)
+    case.relock = first_stray + CHANNELS
+    case.counts = (case.relock - slip, 1, 1)
+    return case
+
+
+def sync():
+    case = Case("sync", 5000)
+    rng = np.random.default_rng(1006)
+    case.taps = [tail_taps(rng) for _ in range(CHANNELS)]
+    signals = flux_stream(rng, case.length // CHANNELS + 1)
+    lock = 1
+    place_stream(case, lock, signals)
+
+    # Single out-of-phase channel-0 samples, one pair of them 32 cycles apart (two rounds
+    # apart, not one), none of them re-lock.
+    strays = [base + (lock + 5 - base) % CHANNELS for base in (900, 2000, 2032, 3500)]
+    for t in strays:
+        case.trace[t] = (1, 0, case.trace[t][2])
+    free = [t for t in range(lock + 1, case.length) if t not in strays]
+    chosen = rng.choice(free, 54, replace=False)
+
+    # empty cycles, some with stale data on the bus
+    empty = sorted(int(t) for t in chosen[:24])
+    for t in empty:
+        stale = int(rng.integers(0, 2))
+        case.trace[t] = (0, int(rng.integers(0, 16)) * stale, int(rng.integers(-32768, 32768)) * stale)
+
+    # wrong channel numbers
+    wrong = sorted(int(t) for t in chosen[24:])
+    for t in wrong:
+        due = (t - lock) % CHANNELS
+        channel = int(rng.choice([c for c in range(1, CHANNELS) if c != due]))
+        case.trace[t] = (1, channel, case.trace[t][2])
+
+    case.counts = (len(wrong) + len(strays), len(empty), 0)
+    return case
+
+
+CASES = [workload, short, review, swap, relock, sync]
+
+
+# FILES
+
+def word(valid, channel, sample):
+    return (valid << 20) | (channel << 16) | (sample & 0xFFFF)
+
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.writelines(line + "\n" for line in lines)
+
+
+def check_coverage(first_words, next_words):
+    lanes = {address >> 10 for address, _ in first_words}
+    channels = {(address >> 6) & 0xF for address, _ in first_words}
+    slots = {address & 0x3F for address, _ in first_words + next_words}
+    problems = []
+    if len(first_words) > KERNEL_LINE_LIMIT:
+        problems.append(f"kernel.hex has {len(first_words)} lines")
+    if len(next_words) > NEXT_LINE_LIMIT:
+        problems.append(f"kernel_next.hex has {len(next_words)} lines")
+    if lanes != set(range(PARTITIONS)) or channels != set(range(CHANNELS)) or len(slots) != model.SLOTS:
+        problems.append("a lane, channel or slot has no coefficient")
+    return problems
+
+
+def check_result(case, result):
+    problems = []
+    if case.name == "workload":
+        for c in range(CHANNELS):
+            if not any(out[2] for out in result.outputs if out[0] and out[1] == c):
+                problems.append(f"channel {c} output is all zero")
+    if case.lock is not None and (not result.locks or result.locks[0][0] != case.lock):
+        problems.append(f"first lock at {result.locks[0][0] if result.locks else None}, not {case.lock}")
+    if case.relock is not None:
+        new_lock = case.relock + model.RELOCK_HOLD + (-model.RELOCK_HOLD) % CHANNELS
+        if result.relock_cycles != [case.relock] or len(result.locks) != 2 or result.locks[1][0] != new_lock:
+            problems.append(f"re-lock at {result.relock_cycles}, locks {result.locks}")
+    counts = (result.sync_errors, result.empty_cycles, result.relocks)
+    if counts != case.counts:
+        problems.append(f"counts {counts}, planned {case.counts}")
+    return problems
+
+
+def write_case(case, result, folder):
+    first_set, next_set = case.kernels()
+    first_words = model.kernel_words(first_set)
+    next_words = model.kernel_words(next_set)
+    os.makedirs(folder, exist_ok=True)
+    write_lines(os.path.join(folder, "input.hex"), [f"{word(*cycle):06x}" for cycle in case.trace])
+    write_lines(os.path.join(folder, "expected.hex"), [f"{word(*cycle):06x}" for cycle in result.outputs])
+    write_lines(os.path.join(folder, "kernel.hex"), [f"{(a << 32) | d:012x}" for a, d in first_words])
+    write_lines(os.path.join(folder, "kernel_next.hex"), [f"{(a << 32) | d:012x}" for a, d in next_words])
+    params = [case.length, len(first_words), len(next_words), case.swap_frame, PARTITIONS,
+              result.sync_errors, result.empty_cycles, result.relocks]
+    write_lines(os.path.join(folder, "params.hex"), [f"{value:08x}" for value in params])
+    return first_words, next_words
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    repository = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser.add_argument("--out", default=os.path.join(repository, "tests", "cases"))
+    arguments = parser.parse_args()
+
+    start = time.time()
+    failed = False
+    for build in CASES:
+        case = build()
+        result = case.run()
+        first_words, next_words = write_case(case, result, os.path.join(arguments.out, case.name))
+        problems = check_coverage(first_words, next_words) + check_result(case, result)
+        valid = sum(out[0] for out in result.outputs)
+        print(f"{case.name:9s} {case.length:6d} cycles  {valid:5d} valid out  kernel {len(first_words):4d}+{len(next_words):2d}"
+              f"  sync {result.sync_errors:3d}  empty {result.empty_cycles:3d}  relocks {result.relocks}"
+              f"  locks {[lock for lock, _ in result.locks]}")
+        for problem in problems:
+            print(f"  {case.name}: {problem}")
+        failed = failed or bool(problems)
+    print(f"{time.time() - start:.1f} s")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
