@@ -1,0 +1,201 @@
+source flow/settings.tcl
+
+# DESIGN
+read_lef $kit_dir/lef/tech.lef
+read_lef $kit_dir/lef/cells_L.lef
+read_lef $kit_dir/lef/cells_SL.lef
+foreach macro $macros {
+    read_lef $kit_dir/lef/$macro.lef
+}
+read_libraries SS
+read_verilog $::env(SYNTH_NETLIST)
+link_design fdc
+read_sdc constraints/fdc_func.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# MACROS BY ROLE
+# Names keep the escaped brackets of the netlist, as in gen_lane\[0\].u_lane.u_set_a.u_macro.
+proc find_macro {master pattern} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName] -> index]} {
+            dict set found $index $inst
+        }
+    }
+    return $found
+}
+set lane_a [find_macro fakeram_256x128 {^gen_lane\\?\[([0-9]+)\\?\][./]u_lane[./]u_set_a[./]u_macro$}]
+set lane_b [find_macro fakeram_256x128 {^gen_lane\\?\[([0-9]+)\\?\][./]u_lane[./]u_set_b[./]u_macro$}]
+set banks [find_macro fakeram7_256x256 {^u_spectra_delay[./]u_bank([0-3])[./]u_macro$}]
+set window [find_macro fakeram_256x64 {^u_input_window[./]u_ram([01])[./]u_macro$}]
+set output [find_macro fakeram_256x64 {^u_output_buffer[./]u_ram([01])[./]u_macro$}]
+set forward [find_macro fakeregfile_64x64 {^u_fft_forward[./]u_delay[./]u_(macro)$}]
+set inverse [find_macro fakeregfile_64x64 {^u_fft_inverse[./]u_delay[./]u_(macro)$}]
+set split [find_macro fakeregfile_128x64 {^u_split[./]u_reorder[./]u_(macro)$}]
+set merge [find_macro fakeregfile_128x64 {^u_merge[./]u_reorder[./]u_(macro)$}]
+
+set expected [expr {2 * $partitions + 12}]
+set found [llength [concat [dict values $lane_a] [dict values $lane_b] [dict values $banks] [dict values $window] \
+    [dict values $output] [dict values $forward] [dict values $inverse] [dict values $split] [dict values $merge]]]
+set blocks [llength [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]]
+if {$found != $expected || $blocks != $expected} {
+    error "floorplan: found $found macros by role and $blocks in all, expected $expected at PARTITIONS=$partitions"
+}
+
+# CORE SIZE
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+foreach lib [[ord::get_db] getLibs] {
+    if {[set site [$lib findSite asap7sc7p5t]] ne "NULL"} break
+}
+set site_w [expr {[$site getWidth] / double($dbu)}]
+set row_h [expr {[$site getHeight] / double($dbu)}]
+
+set margin_x [expr {ceil($core_margin / $site_w) * $site_w}]
+set margin_y [expr {ceil($core_margin / $row_h) * $row_h}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# The die keeps the aspect ratio and the core is the die less its margins: (a h - 2 mx)(h - 2 my) = core area.
+set linear [expr {2 * $margin_x + 2 * $aspect * $margin_y}]
+set die_h [expr {($linear + sqrt($linear * $linear - 4 * $aspect * (4 * $margin_x * $margin_y - $core_area))) / (2 * $aspect)}]
+set core_h [expr {round(($die_h - 2 * $margin_y) / $row_h) * $row_h}]
+set die_h [expr {$core_h + 2 * $margin_y}]
+set core_w [expr {round(($aspect * $die_h - 2 * $margin_x) / $site_w) * $site_w}]
+set die_w [expr {$core_w + 2 * $margin_x}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 $die_w $die_h] \
+    -core_area [list $margin_x $margin_y [expr {$margin_x + $core_w}] [expr {$margin_y + $core_h}]]
+source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
+set die [$block getDieArea]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+    $cell_area $macro_area $core_w $core_h [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+
+# TIERS
+# Two tiers of upright macros against the north and south core edges, with the middle band between them.
+# Each tier runs west to east: an edge channel, the two west pairs, a channel between the fields, then the
+# lane pairs with the past-spectra pair in their middle. Every pair faces across its own channel, and pairs
+# stand back to back. The channel width takes up what the tier leaves free, so it follows P and the area.
+proc size_of {inst} {
+    set master [$inst getMaster]
+    list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]
+}
+set tier_h [lindex [size_of [dict get $lane_a 0]] 1]
+set band [expr {$core_h - 2 * ($tier_h + $macro_halo)}]
+if {$band < $min_band} {
+    error "floorplan: middle band of [format %.1f $band] um at PARTITIONS=$partitions; the tiers need a new arrangement"
+}
+
+set north_lanes [expr {($partitions + 1) / 2}]
+set lanes_n {}
+set lanes_s {}
+for {set lane 0} {$lane < $partitions} {incr lane} {
+    set pair [list [dict get $lane_a $lane] [dict get $lane_b $lane]]
+    if {$lane < $north_lanes} {
+        lappend lanes_n $pair
+    } else {
+        lappend lanes_s $pair
+    }
+}
+set middle_n [expr {[llength $lanes_n] / 2}]
+set middle_s [expr {[llength $lanes_s] / 2}]
+set east_n [linsert $lanes_n $middle_n [list [dict get $banks 0] [dict get $banks 1]]]
+set east_s [linsert $lanes_s $middle_s [list [dict get $banks 2] [dict get $banks 3]]]
+set west_n [list [list [dict get $window 0] [dict get $window 1]] [list [dict get $forward macro] [dict get $split macro]]]
+set west_s [list [list [dict get $output 0] [dict get $output 1]] [list [dict get $inverse macro] [dict get $merge macro]]]
+
+proc snap {value step} {
+    expr {round($value / $step) * $step}
+}
+
+proc place_tier {west east north} {
+    set pairs [concat $west $east]
+    set used 0.0
+    foreach pair $pairs {
+        foreach inst $pair {
+            set used [expr {$used + [lindex [size_of $inst] 0]}]
+        }
+    }
+    set backs [expr {[llength $pairs] - 2}]
+    set channels [expr {[llength $pairs] + 2}]
+    set channel [expr {($::core_w - $used - $backs * 2 * $::macro_halo) / $channels}]
+    if {$channel < 2 * $::macro_halo} {
+        error "floorplan: channel of [format %.1f $channel] um leaves no room between the macros"
+    }
+    set x [expr {$::margin_x + $channel}]
+    set index 0
+    foreach pair $pairs {
+        lassign $pair left right
+        lassign [size_of $left] left_w left_h
+        lassign [size_of $right] right_w right_h
+        if {$north} {
+            set top [expr {$::margin_y + $::core_h}]
+            set left_y [expr {floor(($top - $left_h) / $::row_h) * $::row_h}]
+            set right_y [expr {floor(($top - $right_h) / $::row_h) * $::row_h}]
+            set orients {MY R0}
+        } else {
+            set left_y $::margin_y
+            set right_y $::margin_y
+            set orients {R180 MX}
+        }
+        place_macro -macro_name [$left getName] -orientation [lindex $orients 0] \
+            -location [list [snap $x $::site_w] $left_y]
+        set x [expr {$x + $left_w + $channel}]
+        place_macro -macro_name [$right getName] -orientation [lindex $orients 1] \
+            -location [list [snap $x $::site_w] $right_y]
+        set x [expr {$x + $right_w}]
+        incr index
+        if {$index == [llength $west]} {
+            set x [expr {$x + $channel}]
+        } else {
+            set x [expr {$x + 2 * $::macro_halo}]
+        }
+    }
+    puts [format "floorplan: %s tier channel %.2f um" [expr {$north ? "north" : "south"}] $channel]
+    return $channel
+}
+set channel_n [place_tier $west_n $east_n 1]
+set channel_s [place_tier $west_s $east_s 0]
+puts [format "floorplan: middle band %.2f um" $band]
+
+# HALOS
+# A halo box holds the margins on the four sides, not coordinates.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus FIRM
+        set halo [expr {round($macro_halo * $dbu)}]
+        odb::dbBox_create $inst $halo $halo $halo $halo
+    }
+}
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# PINS
+set half_w [expr {$die_w / 2}]
+set band_lo [expr {$margin_y + $tier_h + $macro_halo}]
+set band_hi [expr {$band_lo + $band}]
+set apb_lo [expr {max($margin_y, $band_lo - $tier_h / 2)}]
+set apb_hi [expr {min($margin_y + $core_h, $band_hi + $tier_h / 2)}]
+set_io_pin_constraint -pin_names [get_ports {in_*}] -region top:0-$half_w
+set_io_pin_constraint -pin_names [get_ports {out_*}] -region bottom:0-$half_w
+set_io_pin_constraint -pin_names [get_ports {apb_* pclk presetn}] -region left:$apb_lo-$apb_hi
+set_io_pin_constraint -pin_names [get_ports {scan_*}] -region left:[expr {2 * $core_margin}]-[expr {$apb_lo - 2}]
+set_io_pin_constraint -pin_names [get_ports {rst_n}] -region bottom:[expr {2 * $core_margin}]-[expr {4 * $core_margin}]
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list [expr {$margin_x + 1}] 0] -force_to_die_boundary
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# ROUTING LAYERS
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+save_stage floorplan
