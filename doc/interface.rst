@@ -96,8 +96,8 @@ correction sample, for every channel, every P and either kernel set.
 From T0 + 1648 on, ``out_valid`` is high in every cycle, with
 ``out_channel`` = c(t) and ``out_sample`` = y_c(t)[m], m = (t - T0 - 1648) div 16,
 where y_c is channel c's input (zero before T0) convolved with its kernel.
-``out_valid`` is low before T0 + 1648, while the block is disabled or waiting
-for lock, and from cycle R + 4 after a re-lock until the new T0 + 1648.
+``out_valid`` is low before T0 + 1648, from the third cycle after the core sees
+``ENABLE`` cleared, while the block is disabled or waiting for lock, and from cycle R + 4 after a re-lock until the new T0 + 1648.
 
 APB slave
 ---------
@@ -174,7 +174,7 @@ Set swap
 A write of 1 to ``COMMAND.SWAP`` swaps the kernel sets:
 
 * While the block is not locked, the swap takes effect at once and ``SWAP_PENDING`` is never seen set.
-* While locked, ``SWAP_PENDING`` is set. The swap takes effect at the next frame start, a frame being 1024 cycles from T0. Every block whose first sample comes at or after that frame start uses the new set, and every earlier block the old set. ``SWAP_PENDING`` clears when the last product of the old set has left the bin adder, 1,106 cycles after that frame start.
+* While locked, ``SWAP_PENDING`` is set. The swap takes effect at the next frame start, a frame being 1024 cycles from T0. Every block whose first sample comes at or after that frame start uses the new set, and every earlier block the old set. ``SWAP_PENDING`` clears when the last product of the old set has left the bin adder, 1,094 cycles after that frame start at P = 6 (1,093 at P = 3 and 4, 1,092 at P = 2).
 * A request while ``SWAP_PENDING`` is set is ignored, counted in ``SWAPS_IGNORED``, and sets ``STATUS.SWAP_IGNORED``.
 * When the block stops while a swap is pending (disable or re-lock), the swap completes at once.
 

@@ -1,0 +1,67 @@
+include = "signoff/fdc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/fdc.v"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
+
+[limits]
+# 0.75 x 168,000 = 126,000 synthesized cells, 1.5 times the planned 84,000
+size_ratio = 0.75
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fdc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fdc_shift.sdc"]
+
+# Ports that the specification budgets in one mode only, and the scan ports
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+input_pct = [0, 20]
+output_pct = [0, 20]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset pins into their own domain's reset synchroniser"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan and stitched after global placement"
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.380
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.060
