@@ -37,7 +37,7 @@ Port               Dir    Width  Description
 ``apb_prdata``     out    32     APB read data
 ``apb_pready``     out    1      APB ready
 ``apb_pslverr``    out    1      APB error response
-``scan_mode``      in     1      Test mode: resets come from the pins, 0 in functional use
+``scan_mode``      in     1      Test mode: holds off the asynchronous reset clear, 0 in functional use
 ``scan_en``        in     1      Scan shift enable, 0 in functional use
 ``scan_in``        in     16     Scan chain inputs
 ``scan_out``       out    16     Scan chain outputs

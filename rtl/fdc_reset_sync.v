@@ -7,10 +7,14 @@ module fdc_reset_sync (
 );
 
   // ASYNCHRONOUS STAGES
+  // Scan mode holds off the asynchronous clear, so the tester drives the
+  // domain's reset through the plain stages below, which are on a chain.
+  wire clear_n = reset_n_in | scan_mode;
+
   reg [1:0] async_stage;
 
-  always @(posedge clk or negedge reset_n_in) begin
-    if (!reset_n_in)
+  always @(posedge clk or negedge clear_n) begin
+    if (!clear_n)
       async_stage <= 2'b00;
     else
       async_stage <= {async_stage[0], 1'b1};
@@ -25,7 +29,6 @@ module fdc_reset_sync (
     sync_stage <= {sync_stage[0], async_stage[1]};
   end
 
-  // In scan mode the pin drives the reset directly, so the tester controls it.
-  assign reset = scan_mode ? ~reset_n_in : ~sync_stage[1];
+  assign reset = ~sync_stage[1];
 
 endmodule
