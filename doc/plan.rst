@@ -237,6 +237,41 @@ is issued.
   64 at once, one per cycle, when the next block's transform reads its old
   half. The worst channel, channel 0 at fc = 897, holds 121 samples of its
   128 places.
+* Output buffer. A pair's block arrives as a burst of 64 samples per channel
+  in 64 cycles, written in cycles t_s + 468 to t_s + 531, and drains at one
+  sample per channel in 16 cycles. The previous block's drain reads fall in
+  cycles t_s - 278 + 2j + 16i, so by the end of the burst 51 of its samples
+  have been read and 13 remain beside the 64 new ones. Counting a sample from
+  its write through the cycle of its drain read, the peak is 78 of 128
+  places.
+
+Both marks are readable over APB, and the testbench checks 121 and 78 after a
+start at every channel phase.
+
+Latency
+^^^^^^^
+
+The processing latency L is the sum of the units' latencies, with no
+register between units:
+
+=========================  ======
+Step                       Cycles
+=========================  ======
+Input window read          2
+Forward FFT                144
+Split (33 reorder + 4)     37
+Past-spectra delay line    2
+Lanes and bin adder        9
+Merge (64 reorder + 2)     66
+Inverse FFT                144
+L                          404
+=========================  ======
+
+The first kept output of pair j's block b (inverse position 64) is written
+into the output buffer by cycle t_s + L + 67 and read in cycle t_s + 746 + 2j,
+so 274 cycles are left, and L may grow to 678 before the 640-cycle figure is
+at risk. Every stage added for timing comes out of this hold and not out of
+the latency. At P = 2 the bin adder is two cycles shorter and L is 402.
 
 Control
 -------
@@ -306,12 +341,95 @@ Registers use synchronous reset, since no ASAP7 scan flop has an
 asynchronous reset. The clock gates are ICG cells with the test enable tied
 to ``scan_en``, and the gate wrapper forces its enable while its domain's
 reset is asserted, so every register behind a gate sees clock edges during
-reset. In scan mode the reset pins drive the resets directly.
+reset. In scan mode the asynchronous clear of the synchronisers is held off,
+and the tester drives each domain's reset through the two plain flops, which
+are on a chain. The reset pins then reach only the synchronisers' clear pins,
+never a data path.
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns
 and 16 chains are shifted, 15 on ``clk`` and one on ``pclk``, stitched by
 location after global placement. No chain ends on a synchroniser's first
 stage.
+
+Floorplan
+---------
+
+The die is a rectangle of 1.6 to 1, wide side north, sized by the floorplan
+script at 62% utilization of the synthesized cell and macro area (macros
+included), with a 3 um margin to the core. At P = 6 the macros cover
+31,865 um2 and the cells 11,414 um2, which gives a core of 336.5 by 207.6 um
+and a die of 342.6 by 214.1 um (run 002).
+
+The 84 um macros stand upright in two tiers against the north and south core
+edges, pins on their side edges facing the logic they serve. The north tier
+stands in R0 and MY and the south tier in MX and R180, so that the read ports
+of both tiers face the middle band and the past-spectra write-back loop does
+not share a channel with the read bus. Each tier runs west to east:
+
+=========  ===============================================================  =============================================================
+Tier       West field                                                       East field
+=========  ===============================================================  =============================================================
+North      Input window pair, forward FFT delay line and split reorder      Lane 0, even past-spectra banks, lanes 1 and 2
+Middle     APB pins, control and schedule                                   Multiplier pipelines, bin adder, past-spectra select
+South      Output buffer pair, inverse FFT delay line and merge reorder     Lane 3, odd past-spectra banks, lanes 4 and 5
+=========  ===============================================================  =============================================================
+
+A lane tile is its two kernel macros facing each other across the lane's own
+channel. The channel width is what the tier leaves free divided among the
+channels, 12.9 um at P = 6, and the middle band is the core height less two
+tiers and their halos, 35.6 um. Both follow from P and the synthesized area.
+Below P = 5 the band would fall under the script's limit of 12 um and the
+script stops, since the tiers then need another arrangement.
+
+Pins: the sample input on the north edge in its west half, the correction
+output on the south edge in its west half, APB and ``pclk`` on the west edge
+beside the control unit, the test pins at the south end of the west edge,
+and ``clk`` and ``rst_n`` at the southwest corner, beside the DAC clocking.
+
+Signals route on M2 to M7 (M1 inside the cells). M8 and M9 carry the power
+mesh, with the block's supply pins on M9.
+
+Power grid
+----------
+
+The mesh gives each rail a fifth of M8 and M9: 1.6 um straps in pairs at an
+8 um pitch. M7 straps of 0.544 um at 8 um, M6 and M5 straps at 5.4 um and the
+M1 and M2 rails carry the current down to the cells, and the M5 straps cross
+the macros' M4 supply bars. Signoff feeds the mesh at points that model the
+chip's bumps above the block, 50 um apart for each rail.
+
+The static drop target is 3% per rail, shared between this block and the
+chip's grid above it. With 6 mW for each 256x256 macro, 3 mW for each
+256x128 and 1.5 mW for the others, the macros draw 72 mW at P = 6, and the
+logic's share comes from the workload run of the testbench.
+
+Timing budget
+-------------
+
+The core period is 714 ps with 25 ps of setup and 8 ps of hold uncertainty,
+5% OCV on cells and nets and 10% on the macros, which have a typical view
+only. Inputs have 320 ps of the period outside the block and outputs 285 ps,
+counted from the mean clock arrival at the registers, and APB has 5 ns each
+way against ``pclk``.
+
+* Kernel read. Macro access 218 ps (240 ps with derate), three select levels
+  of about 110 to 140 ps, about 60 ps of wire and 50 ps of macro setup and
+  uncertainty into the multiplier register, which leaves about 160 ps with
+  the skew between macro and register clock pins. The path cannot take a
+  register without changing the lane's read timing.
+* Multipliers and adder trees. The lane's 16 by 16 complex multiply takes
+  three stages, the FFTs' twiddle multiplies three, and the bin adder one
+  level of the tree per cycle.
+* Crossings. Every ``pclk`` to ``clk`` path and back is bounded by a maximum
+  delay of one core period, ignoring clock latency, with no hold check. The
+  handshake holds address and data for at least two ``clk`` cycles before
+  the synchronised request samples them, and the response for at least two
+  ``pclk`` cycles.
+* Clock. ``clk`` enters at the southwest corner and crosses the macro field
+  to the east on a trunk of wide M6 and M7 wires under a balanced tree. Every
+  register and macro clock pin must see at most 380 ps of insertion delay,
+  to match the interpolators' clock from the same corner, with at most 60 ps
+  of skew at SS.
 
 Verification
 ------------

@@ -1,0 +1,58 @@
+#!/usr/bin/env bash
+# Runs every CI step in order, goes on after a failure, and ends with one summary line.
+set -u
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    local start=$(date +%s)
+    if "$@" > "$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name ($(( $(date +%s) - start )) s)"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "FAIL  $name ($(( $(date +%s) - start )) s), last lines of $log_dir/$name.log:"
+        tail -n 15 "$log_dir/$name.log" | sed 's/^/      /'
+    fi
+}
+
+# Generated cases must equal the committed ones.
+cases_current() {
+    rm -rf build/ci/cases
+    python3 model/gen_cases.py --out build/ci/cases && diff -r -x README.rst tests/cases build/ci/cases
+}
+
+# MODEL
+step model_check python3 model/check_model.py
+step cases_current cases_current
+
+# UNIT TESTBENCHES
+step unit_fft bash tests/unit/fft/run.sh
+step unit_spectral bash tests/unit/spectral/run.sh
+step unit_csr bash tests/unit/csr/run.sh
+step unit_top bash tests/unit/top/run.sh
+
+# SIGN-OFF ON THE SOURCES
+step signoff_lock signoff lock
+step signoff_function signoff run signoff/fdc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+# FLOW AT FULL SIZE
+step flow_place make THREADS="$threads" place
+step early make THREADS="$threads" early
+step check_floorplan make check-floorplan
+step test_check_floorplan make test-check-floorplan
+step check_2048 make check-2048
+step test_check_2048 make test-check-2048
+
+echo "steps that failed:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
