@@ -202,7 +202,7 @@ Core reset alone (``rst_n``):
 
 APB reset alone (``presetn``):
 
-* The APB side returns to idle. An access in flight is dropped, and the core side finishes its half of the handshake without a register change that the access had not already made.
+* The APB side enters reset on the second ``pclk`` edge after ``presetn`` falls and returns to idle. An access that the core side has captured by then is carried out in full, and one that it has not is dropped, so a register takes either its old or its new value.
 * The core keeps running on its current set with its registers unchanged.
 * The slave holds ``apb_pready`` low while it is in reset, so an access that starts in the first cycles after ``presetn`` rises waits and then completes normally.
 
