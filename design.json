@@ -75,6 +75,7 @@
    "+test=swap",
    "+test=start",
    "+test=relock",
+   "+test=relock_late",
    "+test=sync",
    "+test=resets",
    "+test=reset_transfer",

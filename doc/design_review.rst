@@ -82,7 +82,7 @@ A second reading of the plan raised three more cases.
      - Re-lock restarts the counter while the sweep is still clearing. Pair 1's transform reads words the sweep has not reached, and its spectrum is written back behind the sweep pointer, so stale spectra feed valid outputs for five blocks. The counter also started on a sample that the sweep refuses.
      - High
      - On re-lock the schedule stops, every unit is flushed and the sweep completes. Only then does the block lock to the next valid channel-0 sample, at least 300 cycles after the re-lock. Enable follows the same sequence.
-     - Bench run ``relock``, checked against the model cycle by cycle after the new lock
+     - Bench runs ``relock`` and ``relock_late`` (flush early in an inverse transform block), checked against the model cycle by cycle after the new lock
    * - S3
      - Both sets are zero after reset and only the shadow set can be written. A swap waits for a frame start, which needs a lock, so a driver that waits for the swap before enabling hangs, and one that enables first sends samples 0 to 55 of channels 14 and 15 through the zero set.
      - Medium

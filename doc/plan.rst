@@ -442,8 +442,10 @@ Verification
   Its runs are a sustained workload (throughput and latency figures, and the
   activity for power), a start at every channel phase with the high-water
   marks, the review cases, a set swap with a kernel write right after
-  pending clears, start-up with loads before enable, a slip and re-lock, sync
-  errors, each reset alone and both together, resets in every cycle of a
-  transfer, and APB errors.
+  pending clears, start-up with loads before enable, two slips and re-locks
+  (the second flushes the inverse transform early in a block), sync errors
+  with a clearing write in the cycle of an error, each reset alone (with the
+  kernel sets read back after the core reset) and both together, resets in
+  every cycle of a transfer, and APB errors.
 * A scan shift simulation through all 16 chains of the routed netlist, and a
   four-state simulation in which no control output is unknown after reset.

@@ -200,14 +200,13 @@ def swap():
     return case
 
 
-def relock():
+def relock(name="relock", length=9000, seed=1005, slip=3000):
     # One empty cycle at the slip, after which each channel arrives one cycle late.
-    case = Case("relock", 9000)
-    rng = np.random.default_rng(1005)
+    case = Case(name, length)
+    rng = np.random.default_rng(seed)
     case.taps = [tail_taps(rng) for _ in range(CHANNELS)]
     signals = flux_stream(rng, case.length // CHANNELS + 1)
     lock = 5
-    slip = 3000
     for t in range(case.length):
         element = t - lock if t < slip else t - lock - 1
         if t == slip or element < 0:
@@ -220,6 +219,12 @@ def relock():
     case.relock = first_stray + CHANNELS
     case.counts = (case.relock - slip, 1, 1)
     return case
+
+
+def relock_late():
+    # The re-lock comes 2065 cycles after the lock, 17 modulo 128, so its flush meets
+    # the inverse transform early in a block instead of past its middle.
+    return relock("relock_late", 5200, 1007, 2048)
 
 
 def sync():
@@ -255,7 +260,7 @@ def sync():
     return case
 
 
-CASES = [workload, short, review, swap, relock, sync]
+CASES = [workload, short, review, swap, relock, relock_late, sync]
 
 
 # FILES
@@ -330,7 +335,7 @@ def main():
         first_words, next_words = write_case(case, result, os.path.join(arguments.out, case.name))
         problems = check_coverage(first_words, next_words) + check_result(case, result)
         valid = sum(out[0] for out in result.outputs)
-        print(f"{case.name:9s} {case.length:6d} cycles  {valid:5d} valid out  kernel {len(first_words):4d}+{len(next_words):2d}"
+        print(f"{case.name:11s} {case.length:6d} cycles  {valid:5d} valid out  kernel {len(first_words):4d}+{len(next_words):2d}"
               f"  sync {result.sync_errors:3d}  empty {result.empty_cycles:3d}  relocks {result.relocks}"
               f"  locks {[lock for lock, _ in result.locks]}")
         for problem in problems:

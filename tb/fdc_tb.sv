@@ -213,6 +213,7 @@ module fdc_tb;
   longint sequencer_base;
   longint window_start;         // window_length channel-0 samples in a row from here
   int     window_length = 16;
+  longint wrong_channel_cycle = -1;
 
   // lock of the driven stream
   bit     tracked_locked;
@@ -352,6 +353,8 @@ module fdc_tb;
     last_clk_edge = $realtime;
 
     word = stream_word(cycle);
+    if (cycle == wrong_channel_cycle && word[20])
+      word[19:16] = word[19:16] == 4'd5 ? 4'd6 : 4'd5;
     if (stream_mode == STREAM_PLAN && cycle >= plan_origin) begin
       track(cycle, word[20], word[19:16]);
       if (tracked_locked && word[20] && tracked_relocks == 0) begin
@@ -543,6 +546,16 @@ module fdc_tb;
       write_register(KERNEL_DATA, line[31:0]);
       kernel_writes_left--;
       expected_address = (int'(line[44:32]) + 1) % 8192;
+    end
+  endtask
+
+  // Reads back words spread over the case's kernel list, first to last.
+  task automatic check_kernel_cleared(input string when);
+    logic [12:0] address;
+    for (int k = 0; k <= 8; k++) begin
+      address = kernel_lines[k * (kernel_count - 1) / 8][44:32];
+      write_register(KERNEL_ADDRESS, {19'd0, address});
+      check_register($sformatf("shadow kernel word 0x%04h %s", address, when), KERNEL_DATA, 0);
     end
   endtask
 
@@ -752,6 +765,8 @@ module fdc_tb;
 
   task automatic run_sync();
     logic [31:0] status;
+    int flag_offset;
+    int counter_offset;
 
     prepare("sync");
     start_trace();
@@ -773,6 +788,17 @@ module fdc_tb;
     check_register("SYNC_ERRORS after clearing", SYNC_ERRORS, 0);
     check_register("EMPTY_CYCLES after clearing", EMPTY_CYCLES, 0);
     check_register("RELOCKS after clearing", RELOCKS, 0);
+
+    // sync error against its clearing writes
+    do
+      next_edge();
+    while (!measure_edges());
+    calibrated_pattern = edge_pattern;
+    first_kept_offset(1'b0, flag_offset);
+    first_kept_offset(1'b1, counter_offset);
+    wrong_channel_cycle = -1;
+    check_true($sformatf("a sync error in the cycle of its W1C write stays set, one in the cycle of the counter clear is not counted (flag kept from offset %0d, count from %0d)",
+                         flag_offset, counter_offset), counter_offset == flag_offset + 1);
   endtask
 
   // Start at every phase. A first enable meets a window of sixteen channel-0
@@ -841,6 +867,62 @@ module fdc_tb;
       end
     end
     fail("sweep end not found");
+  endtask
+
+  // A single wrong-channel sample goes in at an offset from the setup edge of a
+  // write that clears SYNC_ERRORS or STATUS.SYNC_ERROR. The two writes take the
+  // same path and the counter and the flag take the same sample, so the first
+  // offset that leaves the flag set is the cycle where event and write meet,
+  // and the counter must keep the error only from the offset after it.
+  task automatic meet_sync_error(input bit counter, input int offset, output bit kept);
+    logic [31:0] data;
+    longint reference;
+
+    wait_calibrated_edge();
+    reference = edge_cycle + edge_pattern[0];
+    wrong_channel_cycle = reference + offset;
+    if (counter)
+      write_register(SYNC_ERRORS, 32'h0);
+    else
+      write_register(STATUS, 32'h1 << SYNC_ERROR);
+    if (apb_setup_cycle != reference)
+      fail("bench: clearing write not set up in the predicted cycle");
+    wait_cycle(wrong_channel_cycle + 16);
+
+    if (counter) begin
+      read_register(SYNC_ERRORS, data);
+      if (data > 1)
+        fail($sformatf("SYNC_ERRORS is %0d after one sync error at offset %0d", data, offset));
+      kept = data[0];
+    end else begin
+      read_status(data);
+      kept = data[SYNC_ERROR];
+    end
+    $display("%s cleared with a sync error at offset %0d: %s", counter ? "SYNC_ERRORS" : "STATUS.SYNC_ERROR",
+             offset, kept ? "kept" : "gone");
+  endtask
+
+  task automatic first_kept_offset(input bit counter, output int offset);
+    string name = counter ? "SYNC_ERRORS" : "STATUS.SYNC_ERROR";
+    int low = -10;
+    int high = 100;
+    bit kept;
+
+    meet_sync_error(counter, low, kept);
+    if (kept)
+      fail($sformatf("%s keeps a sync error from before its clearing write", name));
+    meet_sync_error(counter, high, kept);
+    if (!kept)
+      fail($sformatf("%s loses a sync error from after its clearing write", name));
+    while (high - low > 1) begin
+      int middle = (low + high) / 2;
+      meet_sync_error(counter, middle, kept);
+      if (kept)
+        high = middle;
+      else
+        low = middle;
+    end
+    offset = high;
   endtask
 
   task automatic run_phases();
@@ -963,6 +1045,7 @@ module fdc_tb;
     // back from the core reset
     wait_status(SWEEP, 1'b0);
     stream_mode = STREAM_IDLE;
+    check_kernel_cleared("after the core reset");
     load_kernel(1'b0);
     write_register(COMMAND, 32'h1);
     write_register(CTRL, 32'h1);
@@ -1283,6 +1366,7 @@ module fdc_tb;
       "swap":           begin watchdog_ns = 200000; run_swap(); end
       "start":          begin watchdog_ns = 200000; run_start(); end
       "relock":         begin watchdog_ns = 200000; run_case("relock"); end
+      "relock_late":    begin watchdog_ns = 200000; run_case("relock_late"); end
       "sync":           begin watchdog_ns = 200000; run_sync(); end
       "resets":         begin watchdog_ns = 300000; run_resets(); end
       "reset_transfer": begin watchdog_ns = 300000; run_reset_transfer(); end

@@ -4,7 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 build="$root/build/bench"
 period_ns=${PERIOD_NS:-0.7143}
-tests="workload phases review swap start relock sync resets reset_transfer apb_errors"
+tests="workload phases review swap start relock relock_late sync resets reset_transfer apb_errors"
 
 mkdir -p "$build"
 cd "$root"
