@@ -52,6 +52,31 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins into their own domain's reset synchroniser"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.u_apb.request", "u_csr.u_core.acknowledge", "u_core_reset.sync_stage[1]"]
+reason = "four-phase request and acknowledge levels, and the core reset seen by the APB side"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.u_apb.request_write", "u_csr.u_apb.request_index", "u_csr.u_apb.request_data"]
+reason = "held in pclk registers while the request is up; the core takes them when its synchronised request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.u_core.response_error", "u_csr.u_core.response_data"]
+reason = "held in clk registers while the acknowledge is up; the APB side takes them when its synchronised acknowledge rises"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave starts a transfer in its setup phase and never answers before the access phase, so PENABLE adds nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "the block has no protected registers, so APB protection is not used"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

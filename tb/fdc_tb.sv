@@ -376,11 +376,17 @@ module fdc_tb;
   longint pclk_edges;
   longint release_edge;         // pclk edge count when the last reset pulse ended
 
+  // The registers start at random in a netlist, so the checks wait until the
+  // first APB reset has acted.
+  bit apb_reset_seen;
+
   always @(posedge pclk) begin
     pclk_edges++;
-    if (!(apb_psel && apb_penable && apb_pready && !apb_pwrite) && apb_prdata != 0)
+    if (apb_reset_seen && !(apb_psel && apb_penable && apb_pready && !apb_pwrite) && apb_prdata != 0)
       fail($sformatf("apb_prdata 0x%0h outside a completing read at %0.1f ns", apb_prdata, $realtime));
     apb_reset_edges = presetn ? 0 : apb_reset_edges + 1;
+    if (apb_reset_edges > 3)
+      apb_reset_seen = 1;
     if (apb_reset_edges > 3 && apb_pready)
       fail($sformatf("apb_pready high during the APB reset at %0.1f ns", $realtime));
   end
