@@ -15,3 +15,10 @@ run_viewer = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit -no_splash $(1) > $(2) 2>
 
 # SIGN-OFF
 run_early = signoff run $(SIGNOFF_CONFIG) --early $(1) --out $(2) -j $(THREADS)
+# $(call run_signoff,OUT,OPTIONS)
+run_signoff = signoff run $(SIGNOFF_CONFIG) $(2) --out $(1) -j $(THREADS)
+
+# HOOKS
+# Layout scripts source tools/hooks/STAGE.tcl, where it exists, for settings of this tool's own.
+export FLOW_HOOKS := tools/hooks
+LAYOUT_HOOKS := $(wildcard tools/hooks/*.tcl)

@@ -1,0 +1,1 @@
+set_net_routing -layers M6-M7 $::trunk_nets
