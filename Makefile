@@ -1,4 +1,10 @@
 THREADS ?= 8
+# Cells that may stand in the GDS without a layout of their own, and macros streamed empty as black boxes,
+# as regular expressions. The SRAM abstracts put supply bars 24 nm from signal pins on M4, which the deck
+# counts against the block unless the macro is a black box.
+GDS_ALLOW_EMPTY ?=
+GDS_BLACK_BOXES ?= fake.*
+comma := ,
 PARTITIONS ?= 6
 DESIGN ?= design.json
 SIGNOFF_CONFIG ?= signoff/fdc.toml
@@ -9,9 +15,10 @@ SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
 REPORT_DIR := $(FLOW_DIR)/reports
 STAMP_DIR := $(BUILD)/stamps
+HANDOFF_DIR := $(BUILD)/handoff
 SYNTH_NETLIST := $(SYNTH_DIR)/fdc.v
 
-export KIT_DIR FLOW_DIR PARTITIONS SYNTH_NETLIST FLOW_HOME
+export KIT_DIR FLOW_DIR PARTITIONS SYNTH_NETLIST FLOW_HOME HANDOFF_DIR
 
 include tools/tools.mk
 
@@ -19,11 +26,12 @@ RTL_FILES = $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json, sys; pri
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl
 
-.PHONY: all kit synth floorplan pdn scan place early picture check-floorplan test-check-floorplan \
-	check-2048 test-check-2048 clean FORCE
+.PHONY: all cases ci kit synth floorplan pdn scan place cts route final views early picture picture-routed \
+	check-floorplan check-floorplan-final test-check-floorplan check-2048 test-check-2048 check-clock-tree test-check-clock-tree \
+	check-slvt test-check-slvt signoff signoff-quick clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: final views check-clock-tree check-slvt
 
 # CONTENT STAMPS
 # A stage runs again when the digest of its inputs changes, whatever their dates.
@@ -76,6 +84,55 @@ $(FLOW_DIR)/place.odb: $(STAMP_DIR)/place.sum
 	checks/no_2048x39.sh $(FLOW_DIR)/place.def
 place: $(FLOW_DIR)/place.odb
 
+# CLOCK TREE
+$(eval $(call content_stamp,cts,$(FLOW_DIR)/place.odb flow/cts.tcl $(SETTINGS) $(CONSTRAINTS) $(LAYOUT_HOOKS),))
+$(FLOW_DIR)/cts.odb: $(STAMP_DIR)/cts.sum
+	$(call run_layout,flow/cts.tcl,$(FLOW_DIR)/cts.log)
+cts: $(FLOW_DIR)/cts.odb
+
+# ROUTING
+# Extracted timing of both modes at both corners follows the route, one session a mode.
+$(eval $(call content_stamp,route,$(FLOW_DIR)/cts.odb flow/route.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS) $(LAYOUT_HOOKS),))
+$(FLOW_DIR)/route.odb: $(STAMP_DIR)/route.sum
+	$(call run_layout,flow/route.tcl,$(FLOW_DIR)/route.log)
+	for mode in func shift; do \
+		TIMING_MODE=$$mode $(call run_layout,flow/timing.tcl,$(FLOW_DIR)/timing_$$mode.log); \
+	done
+	checks/no_2048x39.sh $(FLOW_DIR)/final.def
+route: $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def: $(FLOW_DIR)/route.odb ;
+
+# ECO
+# Only for a routed database with a few violations left: make eco, then the GDS and views take its result.
+$(eval $(call content_stamp,eco,$(FLOW_DIR)/route.odb flow/eco.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS) $(LAYOUT_HOOKS),))
+$(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco.sum
+	$(call run_layout,flow/eco.tcl,$(FLOW_DIR)/eco.log)
+	for mode in func shift; do \
+		TIMING_MODE=$$mode $(call run_layout,flow/timing.tcl,$(FLOW_DIR)/timing_$$mode.log); \
+	done
+eco: $(FLOW_DIR)/eco.odb
+
+# GDS
+# final.def is the route's, or the ECO's once that has run.
+$(eval $(call content_stamp,gds,$(FLOW_DIR)/final.def flow/gds.py $(KIT_DIR)/manifest.sum,$(GDS_ALLOW_EMPTY) $(GDS_BLACK_BOXES)))
+$(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds.sum
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' GDS_BLACK_BOXES='$(GDS_BLACK_BOXES)' \
+		python3 flow/gds.py $(FLOW_DIR)/final.def $(KIT_DIR) $@
+	checks/no_2048x39.sh $@
+final: route $(FLOW_DIR)/final.gds
+
+# HAND-OFF VIEWS
+# One session a corner, so that each timing view holds its own corner alone.
+VIEW_CORNERS := SS TT FF
+$(eval $(call content_stamp,views,$(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds flow/views.tcl $(SETTINGS) $(CONSTRAINTS),))
+$(HANDOFF_DIR)/fdc.lef: $(STAMP_DIR)/views.sum
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner $(call run_layout,flow/views.tcl,$(HANDOFF_DIR)/views_$$corner.log); \
+	done
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/fdc.gds
+views: $(HANDOFF_DIR)/fdc.lef
+
 # EARLY SIGN-OFF
 early: $(FLOW_DIR)/place.odb
 	$(call run_early,$(FLOW_DIR)/place.def,$(BUILD)/signoff/fdc.early)
@@ -85,6 +142,11 @@ check-floorplan: $(FLOW_DIR)/place.odb
 	CHECK_DEF=$(FLOW_DIR)/place.def $(call run_layout,checks/check_floorplan.tcl,$(REPORT_DIR)/check_floorplan.log)
 	@tail -n 1 $(REPORT_DIR)/check_floorplan.log
 
+# The routed block against the same rules, fill left out of the utilization
+check-floorplan-final: $(FLOW_DIR)/route.odb
+	CHECK_DEF=$(FLOW_DIR)/final.def $(call run_layout,checks/check_floorplan.tcl,$(REPORT_DIR)/check_floorplan_final.log)
+	@tail -n 1 $(REPORT_DIR)/check_floorplan_final.log
+
 # One north-tier macro turned upside down must fail the check.
 test-check-floorplan: $(FLOW_DIR)/place.odb
 	@mkdir -p $(BUILD)/tmp
@@ -93,6 +155,36 @@ test-check-floorplan: $(FLOW_DIR)/place.odb
 	! CHECK_DEF=$(BUILD)/tmp/flipped.def $(call run_layout,checks/check_floorplan.tcl,$(BUILD)/tmp/check_flipped.log)
 	@grep -m 1 "orientation" $(BUILD)/tmp/check_flipped.log
 	@echo "check-floorplan failed on the flipped macro, as it should"
+
+check-clock-tree: $(FLOW_DIR)/route.odb
+	CHECK_DEF=$(FLOW_DIR)/final.def CHECK_SPEF=$(FLOW_DIR)/final_%s.spef \
+		$(call run_layout,checks/clock_tree.tcl,$(REPORT_DIR)/check_clock_tree.log)
+	@grep "check-clock-tree: [A-Z]" $(REPORT_DIR)/check_clock_tree.log
+
+# A tree whose leaf buffers in the east half are cut to the smallest size must fail the check.
+test-check-clock-tree: $(FLOW_DIR)/route.odb
+	@mkdir -p $(BUILD)/tmp
+	awk '/^DIEAREA/ { east = $$7 / 2 } \
+		/^ *- clkbuf_leaf_/ && match($$0, /PLACED \( [0-9]+/) && substr($$0, RSTART + 9, RLENGTH - 9) > east { \
+			sub(/ BUFx[0-9]+f?_ASAP7_75t_L /, " BUFx2_ASAP7_75t_L ") } { print }' \
+		$(FLOW_DIR)/final.def > $(BUILD)/tmp/slow_leaves.def
+	! CHECK_DEF=$(BUILD)/tmp/slow_leaves.def CHECK_SPEF=$(FLOW_DIR)/final_%s.spef \
+		$(call run_layout,checks/clock_tree.tcl,$(BUILD)/tmp/check_slow_leaves.log)
+	@grep "check-clock-tree: FAIL SS" $(BUILD)/tmp/check_slow_leaves.log
+	! CHECK_DEF=$(BUILD)/tmp/missing.def CHECK_SPEF=$(FLOW_DIR)/final_%s.spef \
+		$(call run_layout,checks/clock_tree.tcl,$(BUILD)/tmp/check_missing_def.log)
+	@echo "check-clock-tree failed on the slow leaves and on the missing DEF, as it should"
+
+check-slvt: $(HANDOFF_DIR)/fdc.lef
+	tclsh checks/slvt_share.tcl $(HANDOFF_DIR)/fdc.v
+
+# The final netlist with every LVT cell turned SLVT must fail the check.
+test-check-slvt: $(HANDOFF_DIR)/fdc.lef
+	@mkdir -p $(BUILD)/tmp
+	sed 's/_ASAP7_75t_L /_ASAP7_75t_SL /' $(HANDOFF_DIR)/fdc.v > $(BUILD)/tmp/all_slvt.v
+	! tclsh checks/slvt_share.tcl $(BUILD)/tmp/all_slvt.v
+	! tclsh checks/slvt_share.tcl $(BUILD)/tmp/missing.v
+	@echo "check-slvt failed on the all-SLVT netlist and on the missing one, as it should"
 
 check-2048: $(SYNTH_NETLIST) $(FLOW_DIR)/place.odb
 	checks/no_2048x39.sh $(SYNTH_NETLIST) $(FLOW_DIR)/place.def $(wildcard $(FLOW_DIR)/*.gds)
@@ -104,13 +196,156 @@ test-check-2048:
 	! checks/no_2048x39.sh $(BUILD)/tmp/missing.v
 	@echo "the 2048x39 check failed on both bad inputs, as it should"
 
-# PICTURE
+# SIGN-OFF
+signoff: $(FLOW_DIR)/final.gds
+	$(call run_signoff,$(BUILD)/signoff/fdc)
+
+signoff-quick: $(FLOW_DIR)/route.odb
+	$(call run_signoff,$(BUILD)/signoff/fdc.quick,--only slack$(comma)electrical)
+
+# PICTURES
 picture: $(FLOW_DIR)/place.odb
 	@mkdir -p $(REPORT_DIR)
 	PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_PNG=$(REPORT_DIR)/placed.png \
 		$(call run_viewer,flow/picture.tcl,$(REPORT_DIR)/picture.log)
 
+# The routed block without a heat map, and the placed block's congestion estimate from its nets
+picture-routed: $(FLOW_DIR)/route.odb
+	@mkdir -p $(REPORT_DIR)
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(REPORT_DIR)/routed.png PICTURE_HEAT_MAP= PICTURE_WIDTH=560 \
+		$(call run_viewer,flow/picture.tcl,$(REPORT_DIR)/picture_routed.log)
+	PICTURE_DEF=$(FLOW_DIR)/cts.def PICTURE_PNG=$(REPORT_DIR)/congestion.png \
+		PICTURE_HEAT_MAP="Estimated Congestion (RUDY)" PICTURE_WIDTH=900 \
+		$(call run_viewer,flow/picture.tcl,$(REPORT_DIR)/picture_congestion.log)
+
+# CASES AND CI
+cases:
+	python3 model/gen_cases.py
+
+ci:
+	bash checks/ci.sh
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR) $(BUILD)/tmp $(BUILD)/signoff/fdc.early
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR) $(HANDOFF_DIR) $(BUILD)/tmp $(BUILD)/signoff/fdc.early \
+		$(BUILD)/signoff/fdc $(BUILD)/signoff/fdc.quick
 
 FORCE:
+
+# OWN SIMULATION CHECKS
+# Scan shift through every chain, outputs from an all-X start, and the last netlist against the RTL.
+include tools/checks.mk
+
+DFT_DIR := $(BUILD)/dft
+EQ_DIR := $(shell realpath -m $(DFT_DIR))/eq
+LAST_ODB = $(firstword $(wildcard $(FLOW_DIR)/final.odb) $(FLOW_DIR)/place.odb)
+LAST_NETLIST := $(DFT_DIR)/fdc.v
+STITCHED_NETLIST := $(DFT_DIR)/stitched.v
+CELL_MODELS := $(DFT_DIR)/cells.v
+MACROS = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(DESIGN))
+MACRO_MODELS = $(addprefix tb/models/,$(addsuffix .v,$(MACROS)))
+CLOCK_GATE_MODEL := tb/models/ICGx1_ASAP7_75t_L.v
+EQ_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(KIT_DIR)/lib/$(group)_$(vt)_SS.lib)) \
+	$(addprefix $(KIT_DIR)/lib/,$(addsuffix .lib,$(MACROS)))
+SCAN_CHAINS := 16
+
+.PHONY: scan-sim test-scan-sim four-state test-four-state eqcheck test-eqcheck
+
+# NETLISTS FROM THE LAYOUT
+# Written on every call, from the routed database once it exists and from placement until then. These
+# checks never start the layout, so they fail where its database is missing.
+$(LAST_NETLIST): FORCE
+	@mkdir -p $(@D)
+	@test -f $(LAST_ODB) || { echo "no layout database $(LAST_ODB)"; exit 1; }
+	NETLIST_ODB=$(LAST_ODB) NETLIST_OUT=$@ $(call run_layout,flow/netlist.tcl,$(DFT_DIR)/netlist.log)
+	@echo "$@ from $(LAST_ODB)"
+
+$(STITCHED_NETLIST): FORCE
+	@mkdir -p $(@D)
+	@test -f $(FLOW_DIR)/scan.odb || { echo "no layout database $(FLOW_DIR)/scan.odb"; exit 1; }
+	NETLIST_ODB=$(FLOW_DIR)/scan.odb NETLIST_OUT=$@ $(call run_layout,flow/netlist.tcl,$(DFT_DIR)/stitched.log)
+
+$(CELL_MODELS): tests/scan/cell_models.py
+	python3 tests/scan/cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@ --suffix L --suffix SL
+
+# SCAN SHIFT
+# The chains are read from the netlist and must keep the order they had when stitched.
+scan-sim: $(LAST_NETLIST) $(STITCHED_NETLIST) $(CELL_MODELS)
+	python3 tests/scan/chains.py $(LAST_NETLIST) --stitched $(STITCHED_NETLIST) --chains $(SCAN_CHAINS) \
+		--models $(CELL_MODELS) $(MACRO_MODELS) --out $(DFT_DIR)/scan
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(LAST_NETLIST) tests/scan/scan_tb.sv > $(DFT_DIR)/scan/files.f
+	$(call run_gate_simulation,$(DFT_DIR)/scan/files.f,scan_tb,$(DFT_DIR)/scan/shift.log,$(DFT_DIR)/scan) \
+		|| { tail -20 $(DFT_DIR)/scan/shift.log; exit 1; }
+	@grep -x '$(SCAN_CHAINS) passed, 0 failed' $(DFT_DIR)/scan/shift.log
+
+# One flop in the middle of chain 5 takes the scan input of the flop before it. Reading the chains must
+# fail, and so must the shift of the broken netlist against the lengths of the good one.
+test-scan-sim: $(LAST_NETLIST) $(CELL_MODELS)
+	@mkdir -p $(DFT_DIR)/broken
+	python3 tests/scan/chains.py $(LAST_NETLIST) --chains $(SCAN_CHAINS) --models $(CELL_MODELS) $(MACRO_MODELS) \
+		--out $(DFT_DIR)/broken
+	python3 tests/scan/break_chain.py $(LAST_NETLIST) $(DFT_DIR)/broken/chains.json $(DFT_DIR)/broken/fdc.v --chain 5
+	! python3 tests/scan/chains.py $(DFT_DIR)/broken/fdc.v --chains $(SCAN_CHAINS) \
+		--models $(CELL_MODELS) $(MACRO_MODELS) --out $(DFT_DIR)/broken/read
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(DFT_DIR)/broken/fdc.v tests/scan/scan_tb.sv > $(DFT_DIR)/broken/files.f
+	! $(call run_gate_simulation,$(DFT_DIR)/broken/files.f,scan_tb,$(DFT_DIR)/broken/shift.log,$(DFT_DIR)/broken)
+	@grep -x 'chain 5: FAIL.*' $(DFT_DIR)/broken/shift.log
+	@grep -x '15 passed, 1 failed' $(DFT_DIR)/broken/shift.log
+	! $(MAKE) --no-print-directory scan-sim FLOW_DIR=$(DFT_DIR)/no_layout DFT_DIR=$(DFT_DIR)/no_layout
+	@echo "scan-sim failed on the broken chain and without a layout, as it should"
+
+# FOUR-STATE START
+# The RTL and the synthesized netlist, each from all-X registers and memories.
+four-state: $(CELL_MODELS)
+	@test -f $(SYNTH_NETLIST) || { echo "no synthesized netlist $(SYNTH_NETLIST)"; exit 1; }
+	@mkdir -p $(DFT_DIR)/four_state
+	printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) $(CLOCK_GATE_MODEL) tests/four_state/four_state_tb.sv \
+		> $(DFT_DIR)/four_state/rtl.f
+	$(call run_rtl_simulation,$(DFT_DIR)/four_state/rtl.f,four_state_tb,$(DFT_DIR)/four_state/rtl.log) \
+		|| { tail -20 $(DFT_DIR)/four_state/rtl.log; exit 1; }
+	@grep -x 'four-state: PASS' $(DFT_DIR)/four_state/rtl.log
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(SYNTH_NETLIST) tests/four_state/four_state_tb.sv \
+		> $(DFT_DIR)/four_state/synth.f
+	$(call run_gate_simulation,$(DFT_DIR)/four_state/synth.f,four_state_tb,$(DFT_DIR)/four_state/synth.log) \
+		|| { tail -20 $(DFT_DIR)/four_state/synth.log; exit 1; }
+	@grep -x 'four-state: PASS' $(DFT_DIR)/four_state/synth.log
+
+# The event counters without their reset must read as X.
+test-four-state:
+	@mkdir -p $(DFT_DIR)/four_state/unreset
+	sed 's/if (reset || clear)/if (clear)/' rtl/fdc_csr_counter.v > $(DFT_DIR)/four_state/unreset/fdc_csr_counter.v
+	! cmp -s rtl/fdc_csr_counter.v $(DFT_DIR)/four_state/unreset/fdc_csr_counter.v
+	printf '%s\n' $(patsubst rtl/fdc_csr_counter.v,$(DFT_DIR)/four_state/unreset/fdc_csr_counter.v,$(RTL_FILES)) \
+		$(MACRO_MODELS) $(CLOCK_GATE_MODEL) tests/four_state/four_state_tb.sv > $(DFT_DIR)/four_state/unreset.f
+	! $(call run_rtl_simulation,$(DFT_DIR)/four_state/unreset.f,four_state_tb,$(DFT_DIR)/four_state/unreset.log)
+	@grep -m 1 'read 0x018: PRDATA' $(DFT_DIR)/four_state/unreset.log
+	@grep -x 'four-state: FAIL' $(DFT_DIR)/four_state/unreset.log
+	! $(MAKE) --no-print-directory four-state SYNTH_NETLIST=$(DFT_DIR)/missing.v DFT_DIR=$(DFT_DIR)/no_netlist
+	@echo "four-state failed on the counters without reset and without a netlist, as it should"
+
+# EQUIVALENCE
+# The reference, the hints and the netlists go into in/ below the work folder, which is the resolved path.
+$(EQ_DIR)/in/hints/hints.lec: FORCE
+	@rm -rf $(@D) && mkdir -p $(@D) $(DFT_DIR)/eq/synth
+	$(call run_hint_synthesis,$(@D),$(DFT_DIR)/eq/synth,$(DFT_DIR)/eq/synth.log)
+	@cmp -s $(DFT_DIR)/eq/synth/fdc.v $(SYNTH_NETLIST) && echo "hints from a netlist equal to $(SYNTH_NETLIST)" \
+		|| echo "hints from a netlist that differs from $(SYNTH_NETLIST), so proofs may stay open"
+
+$(EQ_DIR)/in/ref.v: FORCE
+	@mkdir -p $(@D) $(DFT_DIR)/eq
+	$(call write_reference,$@,$(EQ_LIBERTY),$(DFT_DIR)/eq/reference.log)
+
+$(EQ_DIR)/in/last.v: $(LAST_NETLIST)
+	@mkdir -p $(@D)
+	python3 tests/equivalence/drop_ports.py $< $@ scan_out
+
+eqcheck: $(EQ_DIR)/in/last.v $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/hints/hints.lec
+	$(call run_equivalence,$(EQ_DIR),last,equal,$(EQ_LIBERTY))
+
+# An AND gate of the APB slave turned into an OR must be found different.
+test-eqcheck: $(EQ_DIR)/in/last.v $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/hints/hints.lec
+	python3 tests/equivalence/change_gate.py $(EQ_DIR)/in/last.v $(EQ_DIR)/in/changed.v \
+		--cell AND2x2_ASAP7_75t_L --becomes OR2x2_ASAP7_75t_L --within u_csr.u_apb.
+	$(call run_equivalence,$(EQ_DIR),changed,different,$(EQ_LIBERTY))
+	rm $(EQ_DIR)/in/changed.v
+	! $(MAKE) --no-print-directory eqcheck FLOW_DIR=$(DFT_DIR)/no_layout DFT_DIR=$(DFT_DIR)/no_layout
+	@echo "the equivalence check failed on the changed gate and without a layout, as it should"

@@ -30,7 +30,8 @@ set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match TAPCELL* [$master getName]]} {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP ENDCAP_PRE ENDCAP_POST}
+        || [regexp {^(TAPCELL|FILLER)} [$master getName]]} {
         continue
     }
     set used [expr {$used + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
@@ -182,13 +183,14 @@ verdict routing_layers [expr {$top_signal <= 7 && [llength $above] == 0 && [dict
     "signals $signal_layers, signal pins on [lsort [dict keys $signal_layers_used]], supply pins on [dict keys $supply_pins]"
 
 # SCAN CHAINS
-# Buffers from repair may stand anywhere between a scan output and the next scan input.
+# Buffers and inverters from repair, clock inverters among them, may stand anywhere between a scan output and
+# the next scan input.
 proc buffered_nets {net} {
     set found [list $net]
     for {set i 0} {$i < [llength $found]} {incr i} {
         foreach iterm [[lindex $found $i] getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
                 set out [[$inst findITerm Y] getNet]
                 if {$out ne "NULL" && $out ni $found} {
                     lappend found $out

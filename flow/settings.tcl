@@ -26,6 +26,34 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 D
 
 # PLACEMENT
 set place_density 0.70
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICGx*DC_ASAP7*}
+
+# CORNERS
+set corners {SS FF}                   ;# timed and repaired together from the tree on
+set view_corners {SS TT FF}           ;# SPEF and timing views
+
+# CLOCK TREE
+set trunk_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_max_skew 30
+set clock_sink_slew 50                ;# ps at SS, for 60 ps at the typical corner
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set macro_late 15.0                   ;# ps after the registers' median at which a macro moves up the tree
+set gated_buffer BUFx4f_ASAP7_75t_L
+set gated_span 25.0                   ;# um, side of the squares that group the registers behind a clock gate
+set gated_fanout 16
+set setup_margin 10
+set hold_margin 10
+
+# ROUTE
+set top_signal_layer M7
+set route_adjustment 0.20             ;# share of each signal layer's tracks held back from global routing
+set route_start_slack -20.0           ;# ps at SS on global routes, below which detailed routing does not start
+set route_setup_margin 5
+set route_hold_margin 15              ;# ps; extraction took 7.5 ps of FF hold from the global-route estimate
+set route_time_limit 3600             ;# s of detailed routing
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set eco_hold_margin 5                 ;# ps on extracted wires; a wider one pads thousands of ends that meet
 
 proc read_libraries {corner} {
     foreach vt {LVT SLVT} {
@@ -35,6 +63,101 @@ proc read_libraries {corner} {
     }
     foreach macro $::macros {
         read_liberty $::kit_dir/lib/$macro.lib
+    }
+}
+
+proc read_corners {} {
+    define_corners {*}$::corners
+    foreach corner $::corners {
+        foreach vt {LVT SLVT} {
+            foreach group {INVBUF SIMPLE AO OA SEQ} {
+                read_liberty -corner $corner $::kit_dir/lib/${group}_${vt}_${corner}.lib
+            }
+        }
+        foreach macro $::macros {
+            read_liberty -corner $corner $::kit_dir/lib/$macro.lib
+        }
+    }
+}
+
+# Layout keeps scan_en free, so that shift paths get their hold repair; sign-off holds it in each mode.
+proc read_constraints {} {
+    read_sdc constraints/fdc_func.sdc
+    unset_case_analysis [get_ports scan_en]
+}
+
+# Rising clock arrival at a pin, midway between early and late, so without the derates
+proc clock_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner $pin}
+    if {![regexp {\([^ ]+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no rising clock arrival at [get_full_name $pin] at $corner"
+    }
+    expr {($early + $late) / 2}
+}
+
+# Worst setup and hold slack at each corner, TNS, and the 20 worst setup ends
+proc report_timing_summary {stage} {
+    file mkdir $::flow_dir/reports
+    set report [open $::flow_dir/reports/${stage}_timing.rpt w]
+    foreach corner $::corners {
+        foreach side {max min} name {setup hold} {
+            set path [lindex [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack] 0]
+            set line [format "%s_%s_wns_ps %.1f" $name $corner [get_property $path slack]]
+            puts $report $line
+            puts "$stage: $line"
+        }
+    }
+    foreach side {max min} name {setup hold} {
+        set line [format "%s_tns_ps %.1f" $name [sta::total_negative_slack -$side]]
+        puts $report $line
+        puts "$stage: $line"
+    }
+    puts $report ""
+    puts $report [format "%9s  %-50s %s" slack_ps startpoint endpoint]
+    foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+        puts $report [format "%9.1f  %-50s %s" [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+    close $report
+}
+
+# Insertion delay and skew of each clock over its register and macro clock pins, and the slowest clock edge
+proc report_clock_tree {stage} {
+    set report [open $::flow_dir/reports/${stage}_clock.rpt w]
+    foreach clock {clk pclk} {
+        set pins [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock == 1 && direction == input"]
+        foreach corner $::corners {
+            set arrivals [lsort -real [lmap pin $pins {clock_arrival $pin $corner}]]
+            set line [format "%s %s insertion %.1f ps skew %.1f ps over %d pins" $clock $corner \
+                [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] [llength $arrivals]]
+            puts $report $line
+            puts "$stage: $line"
+        }
+        set slews [lsort -real -decreasing [lmap pin $pins {get_property $pin slew_max}]]
+        set line [format "%s slowest clock edge %.1f ps, over all corners" $clock [lindex $slews 0]]
+        puts $report $line
+        puts "$stage: $line"
+    }
+    close $report
+}
+
+# Hold is repaired again with scan_en held low, as in operation, and with the test pins held high, as in shift.
+# Case analysis changes which conditional arcs the cells time, and the full adders' arcs read up to 25 ps
+# faster with scan_en held than with it free.
+proc repair_hold_in_modes {margin} {
+    foreach value {0 1} {
+        set_case_analysis $value [get_ports scan_en]
+        set_case_analysis $value [get_ports scan_mode]
+        repair_timing -hold -hold_margin $margin
+    }
+    set_case_analysis 0 [get_ports scan_mode]
+    unset_case_analysis [get_ports scan_en]
+}
+
+proc hook {name} {
+    set script [file join $::env(FLOW_HOOKS) $name.tcl]
+    if {[file exists $script]} {
+        uplevel #0 [list source $script]
     }
 }
 

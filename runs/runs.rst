@@ -1,0 +1,29 @@
+Runs
+====
+
+Setup and hold are the worst slack at SS and at FF, with the 5% derates;
+placement and tree figures come from placement estimates, the others from
+extraction. Overflow is that of the last global route, in gcell edges. DRC
+counts the router's markers after a route, and the deck's markers beyond the
+rules that stock blocks break too after a sign-off run.
+Commits name the RTL; the flow past placement was uncommitted in runs 003 to
+010. Runs 006 and 009 are sign-off's own timing of runs 005 and 007, and run
+010 checks the GDS of run 007 alone.
+
+===  ===============  =========  ========  ============  ========  ===  =========  ===========
+Run  Stage reached    WNS SS     TNS       Hold FF       Overflow  DRC  Area um2   Commit
+===  ===============  =========  ========  ============  ========  ===  =========  ===========
+001  synthesis        -135.7 ps  -57.1 ns                               42,694     0a75042
+002  placement        +21.8 ps   0         +4.5 ps (SS)                 45,053     0a75042
+003  clock tree       -45.8 ps   -1.8 ns   +10.0 ps                     not taken  uncommitted
+004  route            +39.2 ps   0         -8.8 ps       1         0    45,518     1315d39
+005  route            +38.7 ps   0         +2.5 ps       1         0    45,548     1315d39
+006  sign-off subset  +44.3 ps   0         +3.1 ps                 0               1315d39
+007  route            +40.8 ps   0         +8.2 ps       0         0    45,788     1315d39
+008  ECO trial        +40.8 ps   0         +10.5 ps      0         0    45,795     1315d39
+009  sign-off, whole  +49.3 ps   0         +6.4 ps                 598             1315d39
+010  sign-off, GDS                                                 0               1315d39
+===  ===============  =========  ========  ============  ========  ===  =========  ===========
+
+Run 004's hold is that of ``func``; the flow's own view, with ``scan_en``
+free, read +1.3 ps.
