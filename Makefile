@@ -28,7 +28,7 @@ SETTINGS := flow/settings.tcl
 
 .PHONY: all cases ci kit synth floorplan pdn scan place cts route final views early picture picture-routed \
 	check-floorplan check-floorplan-final test-check-floorplan check-2048 test-check-2048 check-clock-tree test-check-clock-tree \
-	check-slvt test-check-slvt signoff signoff-quick clean FORCE
+	check-slvt test-check-slvt route-gate test-route-gate signoff signoff-run signoff-quick clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views check-clock-tree check-slvt
@@ -196,8 +196,28 @@ test-check-2048:
 	! checks/no_2048x39.sh $(BUILD)/tmp/missing.v
 	@echo "the 2048x39 check failed on both bad inputs, as it should"
 
+# ROUTE GATE
+# Router markers or negative slack of the routed block fail unless signoff/pending lists them.
+route-gate: $(FLOW_DIR)/route.odb
+	bash checks/route_gate.sh $(REPORT_DIR)
+
+test-route-gate: $(FLOW_DIR)/route.odb
+	@rm -rf $(BUILD)/tmp/gate && mkdir -p $(BUILD)/tmp/gate
+	cp $(REPORT_DIR)/route_drc.rpt $(REPORT_DIR)/final_func_timing.rpt $(REPORT_DIR)/final_shift_timing.rpt $(BUILD)/tmp/gate/
+	sed -i 's/^hold_FF_wns_ps .*/hold_FF_wns_ps -3.0/' $(BUILD)/tmp/gate/final_func_timing.rpt
+	! bash checks/route_gate.sh $(BUILD)/tmp/gate
+	rm $(BUILD)/tmp/gate/final_shift_timing.rpt
+	! bash checks/route_gate.sh $(BUILD)/tmp/gate
+	@echo "the route gate failed on a negative hold and on a missing report, as it should"
+
 # SIGN-OFF
-signoff: $(FLOW_DIR)/final.gds
+# The command's whole run, then the project's own checks of what it does not measure.
+OWN_CHECKS := check-floorplan-final check-clock-tree check-slvt check-2048 route-gate scan-sim four-state eqcheck
+
+signoff: signoff-run
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+signoff-run: $(FLOW_DIR)/final.gds views
 	$(call run_signoff,$(BUILD)/signoff/fdc)
 
 signoff-quick: $(FLOW_DIR)/route.odb

@@ -46,12 +46,27 @@ step signoff_lock signoff lock
 step signoff_function signoff run signoff/fdc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # FLOW AT FULL SIZE
-step flow_place make THREADS="$threads" place
+step flow_route make THREADS="$threads" final views
 step early make THREADS="$threads" early
+step route_gate make route-gate
+step test_route_gate make test-route-gate
 step check_floorplan make check-floorplan
+step check_floorplan_final make check-floorplan-final
 step test_check_floorplan make test-check-floorplan
 step check_2048 make check-2048
 step test_check_2048 make test-check-2048
+step check_clock_tree make check-clock-tree
+step test_check_clock_tree make test-check-clock-tree
+step check_slvt make check-slvt
+step test_check_slvt make test-check-slvt
+
+# NETLIST CHECKS
+step scan_sim make THREADS=4 scan-sim
+step test_scan_sim make THREADS=4 test-scan-sim
+step four_state make four-state
+step test_four_state make test-four-state
+step eqcheck make THREADS=4 eqcheck
+step test_eqcheck make THREADS=4 test-eqcheck
 
 echo "steps that failed:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -40,7 +40,7 @@ Port               Dir    Width  Description
 ``scan_mode``      in     1      Test mode: holds off the asynchronous reset clear, 0 in functional use
 ``scan_en``        in     1      Scan shift enable, 0 in functional use
 ``scan_in``        in     16     Scan chain inputs
-``scan_out``       out    16     Scan chain outputs
+``scan_out``       out    16     Scan chain outputs, low while ``scan_mode`` is low
 =================  =====  =====  ==========================================================
 
 Every output is driven by a register. ``out_channel`` and ``out_sample`` are

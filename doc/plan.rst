@@ -20,6 +20,14 @@ document gives the schedule, the arithmetic, the units and memories, the
 latency and buffer counts, the control sequences, clocks and resets, the
 floorplan and the timing budget.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 1315d39, with the die outline that 62%
+utilization gave at P = 6: 342.576 by 214.110 um, core 336.528 by
+207.630 um. A later RTL change needs a reason from a report, a review
+finding or a failing test, and is recorded in ``runs/`` with that reason.
+
 Data flow
 ---------
 

@@ -118,7 +118,9 @@ file mkdir $flow_dir/reports
 set report [open $flow_dir/reports/scan_chains.rpt w]
 puts $report [format "%-6s %-6s %7s  %s" chain clock flops "last flop"]
 set chain 0
-set buffer [$db findMaster BUFx2_ASAP7_75t_L]
+# Each chain leaves through an AND with scan_mode, so scan_out is low in functional use as the RTL has it.
+set out_gate [$db findMaster AND2x2_ASAP7_75t_L]
+set scan_mode [[$block findBTerm scan_mode] getNet]
 foreach clock {clk pclk} {
     set flops [lsort -integer -index 1 [lmap inst [dict get $registers $clock] {list $inst {*}[center $inst]}]]
     set count [dict get $chains $clock]
@@ -156,8 +158,9 @@ foreach clock {clk pclk} {
                 }
             }
         }
-        set out [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
+        set out [odb::dbInst_create $block $out_gate "scan_out_gate_$chain"]
         [$out findITerm A] connect $previous
+        [$out findITerm B] connect $scan_mode
         [$out findITerm Y] connect $port_net
         if {$old ne "NULL" && [llength [lmap iterm [$old getITerms] {expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? 1 : [continue]}}]] == 0} {
             odb::dbInst_destroy $old

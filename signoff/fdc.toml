@@ -90,3 +90,7 @@ max = 0.380
 [[goal]]
 figure = "clock_skew_ns"
 max = 0.060
+[power]
+# Bumps 50 um apart for each rail, 16 um pads over the M9 straps, VSS offset by 25 um in both directions
+sources.VDD = [["M9", 17.024, 25.0], ["M9", 25.024, 25.0], ["M9", 73.024, 25.0], ["M9", 81.024, 25.0], ["M9", 121.024, 25.0], ["M9", 129.024, 25.0], ["M9", 169.024, 25.0], ["M9", 177.024, 25.0], ["M9", 217.024, 25.0], ["M9", 225.024, 25.0], ["M9", 273.024, 25.0], ["M9", 281.024, 25.0], ["M9", 321.024, 25.0], ["M9", 329.024, 25.0], ["M9", 17.024, 75.0], ["M9", 25.024, 75.0], ["M9", 73.024, 75.0], ["M9", 81.024, 75.0], ["M9", 121.024, 75.0], ["M9", 129.024, 75.0], ["M9", 169.024, 75.0], ["M9", 177.024, 75.0], ["M9", 217.024, 75.0], ["M9", 225.024, 75.0], ["M9", 273.024, 75.0], ["M9", 281.024, 75.0], ["M9", 321.024, 75.0], ["M9", 329.024, 75.0], ["M9", 17.024, 125.0], ["M9", 25.024, 125.0], ["M9", 73.024, 125.0], ["M9", 81.024, 125.0], ["M9", 121.024, 125.0], ["M9", 129.024, 125.0], ["M9", 169.024, 125.0], ["M9", 177.024, 125.0], ["M9", 217.024, 125.0], ["M9", 225.024, 125.0], ["M9", 273.024, 125.0], ["M9", 281.024, 125.0], ["M9", 321.024, 125.0], ["M9", 329.024, 125.0], ["M9", 17.024, 175.0], ["M9", 25.024, 175.0], ["M9", 73.024, 175.0], ["M9", 81.024, 175.0], ["M9", 121.024, 175.0], ["M9", 129.024, 175.0], ["M9", 169.024, 175.0], ["M9", 177.024, 175.0], ["M9", 217.024, 175.0], ["M9", 225.024, 175.0], ["M9", 273.024, 175.0], ["M9", 281.024, 175.0], ["M9", 321.024, 175.0], ["M9", 329.024, 175.0]]
+sources.VSS = [["M9", 45.024, 50.0], ["M9", 53.024, 50.0], ["M9", 93.024, 50.0], ["M9", 101.024, 50.0], ["M9", 149.024, 50.0], ["M9", 157.024, 50.0], ["M9", 197.024, 50.0], ["M9", 205.024, 50.0], ["M9", 245.024, 50.0], ["M9", 253.024, 50.0], ["M9", 293.024, 50.0], ["M9", 301.024, 50.0], ["M9", 45.024, 100.0], ["M9", 53.024, 100.0], ["M9", 93.024, 100.0], ["M9", 101.024, 100.0], ["M9", 149.024, 100.0], ["M9", 157.024, 100.0], ["M9", 197.024, 100.0], ["M9", 205.024, 100.0], ["M9", 245.024, 100.0], ["M9", 253.024, 100.0], ["M9", 293.024, 100.0], ["M9", 301.024, 100.0], ["M9", 45.024, 150.0], ["M9", 53.024, 150.0], ["M9", 93.024, 150.0], ["M9", 101.024, 150.0], ["M9", 149.024, 150.0], ["M9", 157.024, 150.0], ["M9", 197.024, 150.0], ["M9", 205.024, 150.0], ["M9", 245.024, 150.0], ["M9", 253.024, 150.0], ["M9", 293.024, 150.0], ["M9", 301.024, 150.0], ["M9", 45.024, 200.0], ["M9", 53.024, 200.0], ["M9", 93.024, 200.0], ["M9", 101.024, 200.0], ["M9", 149.024, 200.0], ["M9", 157.024, 200.0], ["M9", 197.024, 200.0], ["M9", 205.024, 200.0], ["M9", 245.024, 200.0], ["M9", 253.024, 200.0], ["M9", 293.024, 200.0], ["M9", 301.024, 200.0]]

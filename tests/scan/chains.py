@@ -9,6 +9,7 @@ from netlist import Netlist, output_pins
 
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_\w+$")
+AND_GATE = re.compile(r"^AND2\w*_ASAP7_75t_\w+$")
 RISING_SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_\w+$")
 
@@ -41,6 +42,8 @@ def source_of(netlist, driven, net, start):
         elif INVERTER.match(cell):
             net = pins["A"]
             inverted ^= 1
+        elif AND_GATE.match(cell) and pins.get("B") == "scan_mode":
+            net = pins["A"]
         elif SCAN_FLOP.match(cell) and pin == "QN":
             if not RISING_SCAN_FLOP.match(cell):
                 raise ChainError(f"{start}: {name} is a {cell}, and falling-edge flops are not modelled")
