@@ -184,13 +184,16 @@ verdict routing_layers [expr {$top_signal <= 7 && [llength $above] == 0 && [dict
 
 # SCAN CHAINS
 # Buffers and inverters from repair, clock inverters among them, may stand anywhere between a scan output and
-# the next scan input.
+# the next scan input, and each chain leaves through an AND with scan_mode.
 proc buffered_nets {net} {
     set found [list $net]
     for {set i 0} {$i < [llength $found]} {incr i} {
         foreach iterm [[lindex $found $i] getITerms] {
             set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+            set master [[$inst getMaster] getName]
+            set gate_ok [expr {[string match AND2* $master] && [[[$inst findITerm B] getNet] getName] eq "scan_mode" \
+                && [[$iterm getMTerm] getName] eq "A"}]
+            if {[$iterm isInputSignal] && ([regexp {^(BUF|INV|HB|CKINV)} $master] || $gate_ok)} {
                 set out [[$inst findITerm Y] getNet]
                 if {$out ne "NULL" && $out ni $found} {
                     lappend found $out
