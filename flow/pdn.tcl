@@ -32,8 +32,16 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# MACRO GRID
+# MACRO GRIDS
 # The SRAM supply pins are horizontal M4 bars across the whole macro; the core M5 straps cross them.
+# The register files draw the most power for their size, so they get M5 straps at a fifth of the core pitch,
+# joined to the core M6 straps above.
+define_pdn_grid -name regfiles -macro -cells {fakeregfile_64x64 fakeregfile_128x64} -voltage_domains CORE \
+    -halo [list $macro_halo $macro_halo]
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo [list $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 

@@ -118,8 +118,10 @@ file mkdir $flow_dir/reports
 set report [open $flow_dir/reports/scan_chains.rpt w]
 puts $report [format "%-6s %-6s %7s  %s" chain clock flops "last flop"]
 set chain 0
-# Each chain leaves through an AND with scan_mode, so scan_out is low in functional use as the RTL has it.
+# Each chain leaves through an AND with scan_mode, so scan_out is low in functional use as the RTL has it,
+# and a buffer, so that every output port has one.
 set out_gate [$db findMaster AND2x2_ASAP7_75t_L]
+set out_buffer [$db findMaster BUFx2_ASAP7_75t_L]
 set scan_mode [[$block findBTerm scan_mode] getNet]
 foreach clock {clk pclk} {
     set flops [lsort -integer -index 1 [lmap inst [dict get $registers $clock] {list $inst {*}[center $inst]}]]
@@ -161,7 +163,11 @@ foreach clock {clk pclk} {
         set out [odb::dbInst_create $block $out_gate "scan_out_gate_$chain"]
         [$out findITerm A] connect $previous
         [$out findITerm B] connect $scan_mode
-        [$out findITerm Y] connect $port_net
+        set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+        [$out findITerm Y] connect $gated
+        set buffer [odb::dbInst_create $block $out_buffer "scan_out_buffer_$chain"]
+        [$buffer findITerm A] connect $gated
+        [$buffer findITerm Y] connect $port_net
         if {$old ne "NULL" && [llength [lmap iterm [$old getITerms] {expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? 1 : [continue]}}]] == 0} {
             odb::dbInst_destroy $old
         }
