@@ -119,22 +119,22 @@ when any of these holds:
 Registers
 ^^^^^^^^^
 
-=======  ===================  ======  =======  ================================================
-Offset   Name                 Access  Reset    Description
-=======  ===================  ======  =======  ================================================
-0x000    ``CTRL``             RW      0x0      Bit 0 ``ENABLE``
-0x004    ``COMMAND``          WO      0x0      Bit 0 ``SWAP``: write 1 to request a set swap
-0x008    ``STATUS``           RO/W1C  0x0      Status and sticky flags, below
-0x00C    ``PARTITIONS``       RO      P        Bits 3:0 the number of lanes P
-0x010    ``KERNEL_ADDRESS``   RW      0x0      Bits 12:0 {lane[2:0], channel[3:0], bin[5:0]}
-0x014    ``KERNEL_DATA``      RW      --       Coefficient at ``KERNEL_ADDRESS`` in the shadow set
-0x018    ``SYNC_ERRORS``      RO/WC   0x0      Bits 15:0 sync errors
-0x01C    ``EMPTY_CYCLES``     RO/WC   0x0      Bits 15:0 locked cycles without a sample
-0x020    ``RELOCKS``          RO/WC   0x0      Bits 15:0 re-locks
-0x024    ``SWAPS_IGNORED``    RO/WC   0x0      Bits 15:0 swap requests ignored while one was pending
-0x028    ``WINDOW_HIGH_WATER`` RO/WC  0x0      Bits 7:0 the most samples of one channel held in the input window
-0x02C    ``OUTPUT_HIGH_WATER`` RO/WC  0x0      Bits 7:0 the most samples of one channel held in the output buffer
-=======  ===================  ======  =======  ================================================
+======  ===========================  ======  ==================================================================  =====================================================
+Offset  Name                         Access  Reset                                                               Description
+======  ===========================  ======  ==================================================================  =====================================================
+0x000   ``CTRL``                     RW      0x0                                                                 Bit 0 ``ENABLE``
+0x004   ``COMMAND``                  WO      0x0                                                                 Bit 0 ``SWAP``: write 1 to request a set swap
+0x008   ``STATUS``                   RO/W1C  0x0                                                                 Status and sticky flags, below
+0x00C   ``PARTITIONS``               RO      P                                                                   Bits 3:0 the number of lanes P
+0x010   ``KERNEL_ADDRESS``           RW      0x0                                                                 Bits 12:0 {lane[2:0], channel[3:0], bin[5:0]}
+0x014   ``KERNEL_DATA``              RW      --                                                                  Coefficient at ``KERNEL_ADDRESS`` in the shadow set
+0x018   ``SYNC_ERRORS``              RO/WC   0x0                                                                 Bits 15:0 sync errors
+0x01C   ``EMPTY_CYCLES``             RO/WC   0x0                                                                 Bits 15:0 locked cycles without a sample
+0x020   ``RELOCKS``                  RO/WC   0x0                                                                 Bits 15:0 re-locks
+0x024   ``SWAPS_IGNORED``            RO/WC   0x0                                                                 Bits 15:0 swap requests ignored while one was pending
+0x028   ``WINDOW_HIGH_WATER`` RO/WC  0x0     Bits 7:0 the most samples of one channel held in the input window
+0x02C   ``OUTPUT_HIGH_WATER`` RO/WC  0x0     Bits 7:0 the most samples of one channel held in the output buffer
+======  ===========================  ======  ==================================================================  =====================================================
 
 RO/WC registers are cleared by a write of any value. The counters stop at
 0xFFFF. Unused bits read as zero.

@@ -152,21 +152,21 @@ random cases.
 Units and memories
 ------------------
 
-=======================  ===================  ==========================================================  ===================================
-Unit                     Module               Work per cycle                                              Memories
-=======================  ===================  ==========================================================  ===================================
-Schedule                 ``fdc_schedule``     Lock, frame counter, slots and tags, sweep, swap, re-lock    none
-Control                  ``fdc_csr``          APB slave, registers, kernel loader, crossing                none
-Input window             ``fdc_input_window`` Gathers 4 channels into a word, reads 32 bits for the FFT   2 x 256x64
-Forward FFT              ``fdc_fft_forward``  Radix-2^2 SDF, decimation in frequency                      1 x 64x64 1R1W (span-64 delay)
-Split                    ``fdc_split``        Reorders and separates the two real channels               1 x 128x64 1R1W
-Past-spectra delay line  ``fdc_spectra_delay`` One 256-bit read and one write-back, banks alternating      4 x 256x256
-MAC lane (P)             ``fdc_mac_lane``     Kernel read, 3 select levels, 16-bit complex multiply      2 x 256x128 (sets A and B)
-Bin adder                ``fdc_bin_adder``    Sums the P products of one bin                             none
-Merge                    ``fdc_merge``        Forms the packed spectrum in bit-reversed order             1 x 128x64 1R1W
-Inverse FFT              ``fdc_fft_inverse``  Radix-2^2 SDF, decimation in time                           1 x 64x64 1R1W (span-64 delay)
-Output buffer            ``fdc_output_buffer`` Discards the first 64 outputs, holds and drains blocks      2 x 256x64
-=======================  ===================  ==========================================================  ===================================
+=======================  ==============================================================================  =========================================================  ==============================
+Unit                     Module                                                                          Work per cycle                                             Memories
+=======================  ==============================================================================  =========================================================  ==============================
+Schedule                 ``fdc_schedule``                                                                Lock, frame counter, slots and tags, sweep, swap, re-lock  none
+Control                  ``fdc_csr``                                                                     APB slave, registers, kernel loader, crossing              none
+Input window             ``fdc_input_window`` Gathers 4 channels into a word, reads 32 bits for the FFT  2 x 256x64
+Forward FFT              ``fdc_fft_forward``                                                             Radix-2^2 SDF, decimation in frequency                     1 x 64x64 1R1W (span-64 delay)
+Split                    ``fdc_split``                                                                   Reorders and separates the two real channels               1 x 128x64 1R1W
+Past-spectra delay line  ``fdc_spectra_delay`` One 256-bit read and one write-back, banks alternating    4 x 256x256
+MAC lane (P)             ``fdc_mac_lane``                                                                Kernel read, 3 select levels, 16-bit complex multiply      2 x 256x128 (sets A and B)
+Bin adder                ``fdc_bin_adder``                                                               Sums the P products of one bin                             none
+Merge                    ``fdc_merge``                                                                   Forms the packed spectrum in bit-reversed order            1 x 128x64 1R1W
+Inverse FFT              ``fdc_fft_inverse``                                                             Radix-2^2 SDF, decimation in time                          1 x 64x64 1R1W (span-64 delay)
+Output buffer            ``fdc_output_buffer`` Discards the first 64 outputs, holds and drains blocks    2 x 256x64
+=======================  ==============================================================================  =========================================================  ==============================
 
 Every memory sits behind a wrapper (``fdc_sram_256x128``, ``fdc_sram_256x256``,
 ``fdc_sram_256x64``, ``fdc_regfile_64x64``, ``fdc_regfile_128x64``), and so do

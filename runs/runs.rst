@@ -7,7 +7,7 @@ extraction. Overflow is that of the last global route, in gcell edges. DRC
 counts the router's markers after a route, and the deck's markers beyond the
 rules that stock blocks break too after a sign-off run.
 Commits name the RTL; the flow past placement was uncommitted in runs 003 to
-010. Runs 006 and 009 are sign-off's own timing of runs 005 and 007, and run
+010. Runs 006, 009 and 011 are sign-off's own timing of runs 005 and 007, and run
 010 checks the GDS of run 007 alone.
 
 ===  ===============  =========  ========  ============  ========  ===  =========  ===========
@@ -23,6 +23,7 @@ Run  Stage reached    WNS SS     TNS       Hold FF       Overflow  DRC  Area um2
 008  ECO trial        +40.8 ps   0         +10.5 ps      0         0    45,795     1315d39
 009  sign-off, whole  +49.3 ps   0         +6.4 ps                 598             1315d39
 010  sign-off, GDS                                                 0               1315d39
+011  sign-off, whole  +55.6 ps   0         +8.0 ps                 0    45,880     34db8d4
 ===  ===============  =========  ========  ============  ========  ===  =========  ===========
 
 Run 004's hold is that of ``func``; the flow's own view, with ``scan_en``
