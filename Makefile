@@ -18,7 +18,11 @@ STAMP_DIR := $(BUILD)/stamps
 HANDOFF_DIR := $(BUILD)/handoff
 SYNTH_NETLIST := $(SYNTH_DIR)/fdc.v
 
-export KIT_DIR FLOW_DIR PARTITIONS SYNTH_NETLIST FLOW_HOME HANDOFF_DIR
+# Where the machine installs the flow scripts' platforms and the kits
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+
+export KIT_DIR FLOW_DIR PARTITIONS SYNTH_NETLIST FLOW_HOME PDK_ROOT HANDOFF_DIR
 
 include tools/tools.mk
 
