@@ -403,8 +403,19 @@ Power grid
 The mesh gives each rail a fifth of M8 and M9: 1.6 um straps in pairs at an
 8 um pitch. M7 straps of 0.544 um at 8 um, M6 and M5 straps at 5.4 um and the
 M1 and M2 rails carry the current down to the cells, and the M5 straps cross
-the macros' M4 supply bars. Signoff feeds the mesh at points that model the
-chip's bumps above the block, 50 um apart for each rail.
+the macros' M4 supply bars. The four register files draw the most power for
+their size, so they get a macro grid of their own with M5 straps at a fifth of
+the core pitch, joined to the M6 straps.
+
+Signoff feeds the mesh at points that model the chip's bumps above the block:
+rows 50 um apart starting 25 um from the south edge, each rail's bumps 50 um
+apart along a row and the two rails alternating every 25 um. A 16 um pad
+joins the M9 straps of its rail that pass under it, at four points along
+each. These points follow the strap positions of the floorplan at P = 6, so
+they are written out in the sign-off configuration and must be moved with
+the die. Fed over all its top straps the grid dropped 1.90% (run 009); at the
+bumps, with the register files on the core grid alone, 5.25% (run 011); with
+their own grid, 2.53% (worst rail, run 012 trial).
 
 The static drop target is 3% per rail, shared between this block and the
 chip's grid above it. With 6 mW for each 256x256 macro, 3 mW for each

@@ -24,6 +24,7 @@ Run  Stage reached    WNS SS     TNS       Hold FF       Overflow  DRC  Area um2
 009  sign-off, whole  +49.3 ps   0         +6.4 ps                 598             1315d39
 010  sign-off, GDS                                                 0               1315d39
 011  sign-off, whole  +55.6 ps   0         +8.0 ps                 0    45,880     34db8d4
+012  route, IR trial  +51.9 ps   0         +5.8 ps       0         0                2faf78c
 ===  ===============  =========  ========  ============  ========  ===  =========  ===========
 
 Run 004's hold is that of ``func``; the flow's own view, with ``scan_en``
