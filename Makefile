@@ -216,7 +216,7 @@ test-route-gate: $(FLOW_DIR)/route.odb
 
 # SIGN-OFF
 # The command's whole run, then the project's own checks of what it does not measure.
-OWN_CHECKS := check-floorplan-final check-clock-tree check-slvt check-2048 route-gate scan-sim four-state eqcheck
+OWN_CHECKS := check-floorplan-final check-clock-tree check-slvt check-2048 route-gate scan-sim four-state equivalence
 
 signoff: signoff-run
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
@@ -272,7 +272,7 @@ EQ_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(KIT
 	$(addprefix $(KIT_DIR)/lib/,$(addsuffix .lib,$(MACROS)))
 SCAN_CHAINS := 16
 
-.PHONY: scan-sim test-scan-sim four-state test-four-state eqcheck test-eqcheck
+.PHONY: scan-sim test-scan-sim four-state test-four-state equivalence test-equivalence
 
 # NETLISTS FROM THE LAYOUT
 # Written on every call, from the routed database once it exists and from placement until then. These
@@ -362,14 +362,14 @@ $(EQ_DIR)/in/last.v: $(LAST_NETLIST)
 	@mkdir -p $(@D)
 	python3 tests/equivalence/drop_ports.py $< $@ scan_out
 
-eqcheck: $(EQ_DIR)/in/last.v $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/hints/hints.lec
+equivalence: $(EQ_DIR)/in/last.v $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/hints/hints.lec
 	$(call run_equivalence,$(EQ_DIR),last,equal,$(EQ_LIBERTY))
 
 # An AND gate of the APB slave turned into an OR must be found different.
-test-eqcheck: $(EQ_DIR)/in/last.v $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/hints/hints.lec
+test-equivalence: $(EQ_DIR)/in/last.v $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/hints/hints.lec
 	python3 tests/equivalence/change_gate.py $(EQ_DIR)/in/last.v $(EQ_DIR)/in/changed.v \
 		--cell AND2x2_ASAP7_75t_L --becomes OR2x2_ASAP7_75t_L --within u_csr.u_apb.
 	$(call run_equivalence,$(EQ_DIR),changed,different,$(EQ_LIBERTY))
 	rm $(EQ_DIR)/in/changed.v
-	! $(MAKE) --no-print-directory eqcheck FLOW_DIR=$(DFT_DIR)/no_layout DFT_DIR=$(DFT_DIR)/no_layout
+	! $(MAKE) --no-print-directory equivalence FLOW_DIR=$(DFT_DIR)/no_layout DFT_DIR=$(DFT_DIR)/no_layout
 	@echo "the equivalence check failed on the changed gate and without a layout, as it should"

@@ -65,8 +65,8 @@ step scan_sim make THREADS=4 scan-sim
 step test_scan_sim make THREADS=4 test-scan-sim
 step four_state make four-state
 step test_four_state make test-four-state
-step eqcheck make THREADS=4 eqcheck
-step test_eqcheck make THREADS=4 test-eqcheck
+step equivalence make THREADS=4 equivalence
+step test_equivalence make THREADS=4 test-equivalence
 
 echo "steps that failed:${failures:- none}"
 echo "$passed passed, $failed failed"

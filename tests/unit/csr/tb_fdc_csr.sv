@@ -387,7 +387,7 @@ module tb_fdc_csr;
     end
   endtask
 
-  // STIMULUS HELPERS
+  // STIMULUS TASKS
   task automatic clk_cycles(input int count);
     repeat (count) @(negedge clk);
   endtask
