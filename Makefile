@@ -216,7 +216,8 @@ test-route-gate: $(FLOW_DIR)/route.odb
 
 # SIGN-OFF
 # The command's whole run, then the project's own checks of what it does not measure.
-OWN_CHECKS := check-floorplan-final check-clock-tree check-slvt check-2048 route-gate scan-sim four-state equivalence
+OWN_CHECKS := check-floorplan-final check-clock-tree check-slvt check-2048 route-gate scan-sim four-state four-state-routed \
+	equivalence
 
 signoff: signoff-run
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
@@ -272,7 +273,7 @@ EQ_LIBERTY = $(foreach vt,LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(KIT
 	$(addprefix $(KIT_DIR)/lib/,$(addsuffix .lib,$(MACROS)))
 SCAN_CHAINS := 16
 
-.PHONY: scan-sim test-scan-sim four-state test-four-state equivalence test-equivalence
+.PHONY: scan-sim test-scan-sim four-state four-state-routed test-four-state equivalence test-equivalence
 
 # NETLISTS FROM THE LAYOUT
 # Written on every call, from the routed database once it exists and from placement until then. These
@@ -332,6 +333,10 @@ four-state: $(CELL_MODELS)
 	$(call run_gate_simulation,$(DFT_DIR)/four_state/synth.f,four_state_tb,$(DFT_DIR)/four_state/synth.log) \
 		|| { tail -20 $(DFT_DIR)/four_state/synth.log; exit 1; }
 	@grep -x 'four-state: PASS' $(DFT_DIR)/four_state/synth.log
+
+# The same bench on the netlist of the last layout, with its scan stitching and buffers.
+four-state-routed: $(LAST_NETLIST)
+	$(MAKE) --no-print-directory four-state SYNTH_NETLIST=$(LAST_NETLIST) DFT_DIR=$(DFT_DIR)/routed
 
 # The event counters without their reset must read as X.
 test-four-state:

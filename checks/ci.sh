@@ -64,6 +64,7 @@ step test_check_slvt make test-check-slvt
 step scan_sim make THREADS=4 scan-sim
 step test_scan_sim make THREADS=4 test-scan-sim
 step four_state make four-state
+step four_state_routed make four-state-routed
 step test_four_state make test-four-state
 step equivalence make THREADS=4 equivalence
 step test_equivalence make THREADS=4 test-equivalence

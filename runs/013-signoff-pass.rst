@@ -25,7 +25,7 @@ on the final DEF, clock insertion 324.6 ps and skew 41.9 ps over 15,201 sinks
 (28 of them macro clock pins), SLVT 4.0% of cells, no 2048x39 instance in the
 synthesized netlist, placed DEF or GDS, the route gate (no marker, no negative
 slack in either mode at SS or FF), the scan shift through all 16 chains of the
-routed netlist, the four-state run, and the equivalence of the routed netlist
+routed netlist, the four-state runs on the RTL, the synthesized and the routed netlists, and the equivalence of the routed netlist
 with the RTL.
 
 Not judged here: DRC inside the SRAM macros, which stream as empty cells
