@@ -69,24 +69,4 @@ global_route -end_incremental
 detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -top_routing_layer $top_signal_layer \
     -droute_end_iter 64 -droute_time_limit $route_time_limit -verbose 1
 
-# FILL
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-hook route_checks
-
-save_stage eco
-save_stage final
-
-# EXTRACTION
-set_extraction_rules_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-extract_parasitics
-foreach corner $view_corners {
-    write_spef $flow_dir/final_$corner.spef
-}
-foreach corner $corners {
-    read_spef -corner $corner $flow_dir/final_$corner.spef
-}
-report_timing_summary eco
-report_clock_tree eco
-report_design_area
+finish_routed eco

@@ -165,3 +165,27 @@ proc save_stage {stage} {
     write_db $::flow_dir/$stage.odb
     write_def $::flow_dir/$stage.def
 }
+
+# Fill, checkpoints, extraction and reports after a detailed route
+# ASAP7 has one set of extraction rules, so the corners share the parasitics and each gets its own copy.
+proc finish_routed {stage} {
+    filler_placement $::fill_cells
+    global_connect
+    check_placement -verbose
+    hook route_checks
+
+    save_stage $stage
+    save_stage final
+
+    set_extraction_rules_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    extract_parasitics
+    foreach corner $::view_corners {
+        write_spef $::flow_dir/final_$corner.spef
+    }
+    foreach corner $::corners {
+        read_spef -corner $corner $::flow_dir/final_$corner.spef
+    }
+    report_timing_summary $stage
+    report_clock_tree $stage
+    report_design_area
+}
