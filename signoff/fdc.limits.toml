@@ -58,3 +58,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 640
+
+# Outline frozen with the RTL: 342.576 x 214.110 um, 1.6:1, at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 73350
