@@ -5,6 +5,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 rtl=${RTL_DIR:-$root/rtl}
 build=$root/build/unit_csr
+jobs=${JOBS:-0}
 
 sources="$rtl/fdc_csr.v $rtl/fdc_csr_apb.v $rtl/fdc_csr_core.v $rtl/fdc_csr_counter.v
   $rtl/fdc_csr_high_water.v $rtl/fdc_sync.v $rtl/fdc_reset_sync.v $rtl/fdc_clock_gate.v
@@ -19,7 +20,7 @@ for config in "6 4" "8 7" "2 3"; do
   work=$build/p$1
   mkdir -p "$work"
   echo "== PARTITIONS=$1, loader latency $2"
-  if ! verilator --binary -j 0 --timing --no-sched-zero-delay --timescale 1ps/1ps -Wno-LATCH -O2 --top-module tb_fdc_csr -GPARTITIONS=$1 -GLOAD_LATENCY=$2 \
+  if ! verilator --binary -j "$jobs" --timing --no-sched-zero-delay --timescale 1ps/1ps -Wno-LATCH -O2 --top-module tb_fdc_csr -GPARTITIONS=$1 -GLOAD_LATENCY=$2 \
       -Mdir "$work/obj" -o sim $sources > "$work/build.log" 2>&1; then
     tail -n 20 "$work/build.log"
     failed=$((failed + 1))

@@ -3,18 +3,20 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=$root/build/unit_spectral
+rtl=${RTL_DIR:-$root/rtl}
+build=${BUILD_DIR:-$root/build/unit_spectral}
+jobs=${JOBS:-$(nproc)}
 
 sources=(
   "$here/tb_spectral.sv"
-  "$root/rtl/fdc_split.v"
-  "$root/rtl/fdc_spectra_delay.v"
-  "$root/rtl/fdc_mac_lane.v"
-  "$root/rtl/fdc_bin_adder.v"
-  "$root/rtl/fdc_merge.v"
-  "$root/rtl/fdc_regfile_128x64.v"
-  "$root/rtl/fdc_sram_256x256.v"
-  "$root/rtl/fdc_sram_256x128.v"
+  "$rtl/fdc_split.v"
+  "$rtl/fdc_spectra_delay.v"
+  "$rtl/fdc_mac_lane.v"
+  "$rtl/fdc_bin_adder.v"
+  "$rtl/fdc_merge.v"
+  "$rtl/fdc_regfile_128x64.v"
+  "$rtl/fdc_sram_256x256.v"
+  "$rtl/fdc_sram_256x128.v"
   "$root/tb/models/fakeregfile_128x64.v"
   "$root/tb/models/fakeram7_256x256.v"
   "$root/tb/models/fakeram_256x128.v"
@@ -28,7 +30,7 @@ for partitions in ${PARTITIONS_LIST:-6 2 8}; do
   python3 "$here/make_vectors.py" --partitions "$partitions" --out "$out"
 
   # Memories and registers start from random values, as in gate-level simulation.
-  verilator --binary -j "$(nproc)" --timing --top-module tb_spectral -GPARTITIONS="$partitions" \
+  verilator --binary -j "$jobs" --timing --top-module tb_spectral -GPARTITIONS="$partitions" \
     -Wno-fatal -Wno-WIDTH -Wno-INITIALDLY --x-initial unique --x-assign unique \
     -Mdir "$out/obj" "${sources[@]}" > "$out/build.log" 2>&1 || {
     tail -n 20 "$out/build.log"

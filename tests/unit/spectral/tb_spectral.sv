@@ -278,6 +278,10 @@ module tb_spectral #(
 
   // LOADER
   // Requests go out every other cycle, as soon as the previous access is done.
+  // The fields change in the request cycle itself, and the lane must take them
+  // there, because it keeps its own copy for the write-back. Keep this stimulus.
+  // In the block the fields are steady from the cycle before the request, so a
+  // lane that took them a cycle early would still pass the block testbench.
   integer read_queue [$];
 
   task automatic load_image(input bit set, input integer image);

@@ -3,17 +3,19 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
+rtl=${RTL_DIR:-$root/rtl}
+build=${BUILD_DIR:-$root/build/unit_top}
 
 passed=0
 failed=0
 
 for partitions in ${PARTITIONS_LIST:-6 2 8}; do
-  work=$root/build/unit_top/p$partitions
+  work=$build/p$partitions
   mkdir -p "$work"
   echo "== PARTITIONS=$partitions"
   if ! verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -O1 \
       --x-assign unique --x-initial unique --top-module tb_fdc_top -GPARTITIONS=$partitions \
-      -Mdir "$work/obj" -o sim "$root"/rtl/*.v "$root"/tb/models/*.v "$here/tb_fdc_top.sv" > "$work/build.log" 2>&1; then
+      -Mdir "$work/obj" -o sim "$rtl"/*.v "$root"/tb/models/*.v "$here/tb_fdc_top.sv" > "$work/build.log" 2>&1; then
     tail -n 20 "$work/build.log"
     failed=$((failed + 1))
     continue

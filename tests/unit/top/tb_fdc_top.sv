@@ -185,6 +185,68 @@ module tb_fdc_top;
     end
   end
 
+  // IDLE ACTIVITY
+  // Watched from cycle 8, when the reset has reached every register.
+  longint idle_ticks = 0;
+  longint reset_writes = 0;
+  bit     reset_met_odd_sum = 1'b0;
+  bit     locked_last = 1'b0;
+  bit     reset_last = 1'b0;
+
+  always @(posedge clk) begin
+    if (cycle >= 8) begin
+      // The counter clears on the first edge after the lock ends, so it may
+      // still count in the first unlocked cycle.
+      if (!dut.status_locked && !locked_last && dut.u_schedule.tick != 11'd0)
+        idle_ticks++;
+
+      // Registers take the reset on its first edge, so the merge may still
+      // write its reorder memory in the first reset cycle.
+      if (dut.core_reset && reset_last && dut.u_merge.u_reorder.u_macro.wen_in)
+        reset_writes++;
+      if (dut.core_reset && !reset_last && dut.sum_valid && dut.sum_odd)
+        reset_met_odd_sum = 1'b1;
+    end
+    locked_last = dut.status_locked;
+    reset_last = dut.core_reset;
+  end
+
+  // KERNEL MACRO ENABLES
+  // A kernel macro is enabled for the kernel sweep, for the datapath when the
+  // block in the lane carries its set, and for the loader, which reads in the
+  // request cycle and writes back in the next.
+  longint enable_errors [PARTITIONS][2];
+  longint enable_first [PARTITIONS][2];
+
+  initial begin
+    for (int lane = 0; lane < PARTITIONS; lane++)
+      for (int set = 0; set < 2; set++) begin
+        enable_errors[lane][set] = 0;
+        enable_first[lane][set] = -1;
+      end
+  end
+
+  for (genvar lane = 0; lane < PARTITIONS; lane++) begin : gen_kernel_watch
+    wire  [1:0] enabled = {dut.gen_lane[lane].u_lane.u_set_b.u_macro.ce_in, dut.gen_lane[lane].u_lane.u_set_a.u_macro.ce_in};
+    logic [1:0] write_back = 2'b00;
+
+    always @(posedge clk) begin
+      bit due;
+      for (int set = 0; set < 2; set++) begin
+        due = (dut.sweep_active && dut.sweep_kernels)
+           || (dut.history_valid && dut.history_tag[4] == set)
+           || (dut.lane_request[lane] && dut.load_set == set)
+           || write_back[set];
+        if (cycle >= 8 && enabled[set] != due) begin
+          if (enable_errors[lane][set] == 0)
+            enable_first[lane][set] = cycle;
+          enable_errors[lane][set]++;
+        end
+        write_back[set] <= !dut.core_reset && dut.lane_request[lane] && dut.load_write && dut.load_set == set;
+      end
+    end
+  end
+
   // SEQUENCE
   initial begin
     logic [31:0] data;
@@ -259,6 +321,24 @@ module tb_fdc_top;
     check($sformatf("no unexpected output (%0d)", early_outputs), early_outputs == 0);
     check($sformatf("no missing output (%0d)", missing_outputs), missing_outputs == 0);
     check("output channels in order", wrong_channels == 0);
+
+    // core reset in the stream
+    // The bin sums alternate even and odd, and the synchroniser adds two edges,
+    // so rst_n falls on the edge after an even sum to start the reset on an odd one.
+    wait (dut.sum_valid && !dut.sum_odd);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (100) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (20) @(posedge clk);
+    check("core reset met an odd bin sum at the merge", reset_met_odd_sum);
+    check($sformatf("no merge reorder write after the first reset cycle (%0d)", reset_writes), reset_writes == 0);
+
+    check($sformatf("frame counter at zero while unlocked (%0d)", idle_ticks), idle_ticks == 0);
+    for (int lane = 0; lane < PARTITIONS; lane++)
+      for (int set = 0; set < 2; set++)
+        check($sformatf("kernel macro enable of lane %0d set %s (%0d cycles wrong, first %0d)", lane, set ? "B" : "A",
+                        enable_errors[lane][set], enable_first[lane][set]), enable_errors[lane][set] == 0);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
