@@ -39,6 +39,9 @@ if refused:
 if top.is_empty() or not used:
     sys.exit(f"gds: {def_file} gave an empty top cell")
 
-layout.write(gds_out)
+# No dates in the headers, so that a rebuild gives the same bytes
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_out, options)
 print(f"gds: {gds_out} holds {top.name} with {top.child_instances()} instances of {len(used)} cells and vias"
       + (f", {len(empty)} of them empty: {', '.join(empty)}" if empty else ""))

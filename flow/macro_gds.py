@@ -33,4 +33,7 @@ for cell in source.each_cell():
             continue
         for number, datatype in numbers:
             copy.shapes(target.layer(number, datatype)).insert(cell.shapes(index))
-target.write(gds_out)
+# No dates in the headers, so that a rebuild gives the same bytes
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+target.write(gds_out, options)
