@@ -32,7 +32,7 @@ SETTINGS := flow/settings.tcl
 
 .PHONY: all cases ci kit synth floorplan pdn scan place cts route final views early picture picture-routed \
 	check-floorplan check-floorplan-final test-check-floorplan check-2048 test-check-2048 check-clock-tree test-check-clock-tree \
-	check-slvt test-check-slvt route-gate test-route-gate signoff signoff-run signoff-quick clean FORCE
+	check-slvt test-check-slvt route-gate test-route-gate hold-classes bench-figures bump-feeds check-bump-feeds test-check-bump-feeds signoff signoff-run signoff-quick clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views check-clock-tree check-slvt
@@ -126,16 +126,58 @@ $(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds.sum
 final: route $(FLOW_DIR)/final.gds
 
 # HAND-OFF VIEWS
-# One session a corner, so that each timing view holds its own corner alone.
+# One session a mode and corner, so that each timing view holds its own corner alone. The logs stay in a
+# folder of their own, since they name this machine's paths.
 VIEW_CORNERS := SS TT FF
-$(eval $(call content_stamp,views,$(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds flow/views.tcl $(SETTINGS) $(CONSTRAINTS),))
+VIEW_MODES := func shift
+VIEW_FILES := fdc.gds fdc.lef fdc.v fdc_scan.def fdc_scan.rpt $(addsuffix .sdc,$(addprefix fdc_,$(VIEW_MODES))) \
+	$(foreach corner,$(VIEW_CORNERS),fdc_$(corner).spef $(foreach mode,$(VIEW_MODES),fdc_$(mode)_$(corner).lib))
+$(eval $(call content_stamp,views,$(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(REPORT_DIR)/scan_chains.rpt \
+	flow/views.tcl flow/scan_def.tcl checks/handoff_text.sh $(SETTINGS) $(CONSTRAINTS),))
 $(HANDOFF_DIR)/fdc.lef: $(STAMP_DIR)/views.sum
-	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	for corner in $(VIEW_CORNERS); do \
-		VIEW_CORNER=$$corner $(call run_layout,flow/views.tcl,$(HANDOFF_DIR)/views_$$corner.log); \
+	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/logs
+	for mode in $(VIEW_MODES); do \
+		for corner in $(VIEW_CORNERS); do \
+			VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+				$(call run_layout,flow/views.tcl,$(HANDOFF_DIR)/logs/views_$${mode}_$$corner.log); \
+		done; \
 	done
+	SCAN_SOURCE=$(FLOW_DIR)/final.odb SCAN_STITCHED=$(REPORT_DIR)/scan_chains.rpt \
+		SCAN_DEF=$(HANDOFF_DIR)/fdc_scan.def SCAN_REPORT=$(HANDOFF_DIR)/fdc_scan.rpt \
+		$(call run_layout,flow/scan_def.tcl,$(HANDOFF_DIR)/logs/scan_def.log)
+	@grep "scan-def: PASS" $(HANDOFF_DIR)/logs/scan_def.log
 	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/fdc.gds
+	cd $(HANDOFF_DIR) && ls $(VIEW_FILES) > /dev/null
+	bash checks/handoff_text.sh $(HANDOFF_DIR)
 views: $(HANDOFF_DIR)/fdc.lef
+
+# A chain with one scan input cut, and a missing database, must fail the tracing. A constraint file that
+# sources a script, a netlist with a local path and a missing folder must fail the text check.
+VIEWS_TEST_DIR ?= $(BUILD)/tmp/views
+.PHONY: test-scan-def test-check-handoff
+test-scan-def: $(FLOW_DIR)/route.odb
+	@mkdir -p $(VIEWS_TEST_DIR)
+	awk '/^NETS / { nets = 1 } nets && !done && sub(/ \( [^ ]+ SI \)/, "") { done = 1 } { print }' \
+		$(FLOW_DIR)/final.def > $(VIEWS_TEST_DIR)/cut_link.def
+	! SCAN_SOURCE=$(VIEWS_TEST_DIR)/cut_link.def SCAN_STITCHED=$(REPORT_DIR)/scan_chains.rpt \
+		SCAN_DEF=$(VIEWS_TEST_DIR)/cut_link_scan.def SCAN_REPORT=$(VIEWS_TEST_DIR)/cut_link_scan.rpt \
+		$(call run_layout,flow/scan_def.tcl,$(VIEWS_TEST_DIR)/scan_def_cut.log)
+	@grep "scan-def: FAIL" $(VIEWS_TEST_DIR)/scan_def_cut.log
+	! SCAN_SOURCE=$(VIEWS_TEST_DIR)/missing.odb SCAN_STITCHED=$(REPORT_DIR)/scan_chains.rpt \
+		SCAN_DEF=$(VIEWS_TEST_DIR)/missing_scan.def SCAN_REPORT=$(VIEWS_TEST_DIR)/missing_scan.rpt \
+		$(call run_layout,flow/scan_def.tcl,$(VIEWS_TEST_DIR)/scan_def_missing.log)
+	@grep "scan-def: FAIL" $(VIEWS_TEST_DIR)/scan_def_missing.log
+	@echo "the scan DEF failed on the cut chain and on the missing database, as it should"
+
+test-check-handoff: $(HANDOFF_DIR)/fdc.lef
+	@rm -rf $(VIEWS_TEST_DIR)/sourcing $(VIEWS_TEST_DIR)/local_path
+	@mkdir -p $(VIEWS_TEST_DIR)/sourcing $(VIEWS_TEST_DIR)/local_path
+	{ echo "source /opt/signoff/sdc.tcl"; cat $(HANDOFF_DIR)/fdc_func.sdc; } > $(VIEWS_TEST_DIR)/sourcing/fdc_func.sdc
+	! bash checks/handoff_text.sh $(VIEWS_TEST_DIR)/sourcing
+	{ echo "// written from /work/build/fdc.v"; head -n 20 $(HANDOFF_DIR)/fdc.v; } > $(VIEWS_TEST_DIR)/local_path/fdc.v
+	! bash checks/handoff_text.sh $(VIEWS_TEST_DIR)/local_path
+	! bash checks/handoff_text.sh $(VIEWS_TEST_DIR)/missing
+	@echo "the hand-off text check failed on the sourcing SDC, the local path and the missing folder, as it should"
 
 # EARLY SIGN-OFF
 early: $(FLOW_DIR)/place.odb
@@ -193,12 +235,40 @@ test-check-slvt: $(HANDOFF_DIR)/fdc.lef
 check-2048: $(SYNTH_NETLIST) $(FLOW_DIR)/place.odb
 	checks/no_2048x39.sh $(SYNTH_NETLIST) $(FLOW_DIR)/place.def $(wildcard $(FLOW_DIR)/*.gds)
 
+# A netlist, a DEF and a GDS that each hold one 2048x39, and a missing file, must each fail the check.
 test-check-2048:
 	@mkdir -p $(BUILD)/tmp
 	printf 'module bad (input clk);\n  fakeram7_2048x39 u_ram (.clk(clk));\nendmodule\n' > $(BUILD)/tmp/with_2048x39.v
+	printf 'DESIGN bad ;\nCOMPONENTS 1 ;\n    - u_ram fakeram7_2048x39 + PLACED ( 0 0 ) N ;\nEND COMPONENTS\nEND DESIGN\n' \
+		> $(BUILD)/tmp/with_2048x39.def
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); top = layout.create_cell("bad"); \
+		top.insert(db.CellInstArray(layout.create_cell("fakeram7_2048x39").cell_index(), db.Trans())); layout.write(sys.argv[1])' \
+		$(BUILD)/tmp/with_2048x39.gds
 	! checks/no_2048x39.sh $(BUILD)/tmp/with_2048x39.v
+	! checks/no_2048x39.sh $(BUILD)/tmp/with_2048x39.def
+	! checks/no_2048x39.sh $(BUILD)/tmp/with_2048x39.gds
 	! checks/no_2048x39.sh $(BUILD)/tmp/missing.v
-	@echo "the 2048x39 check failed on both bad inputs, as it should"
+	@echo "the 2048x39 check failed on the netlist, the DEF, the GDS and the missing file, as it should"
+
+# BUMP FEEDS
+# The sign-off's supply feed points follow the M9 straps of the routed block: the committed include must equal
+# a fresh one.
+bump-feeds: $(FLOW_DIR)/route.odb
+	python3 flow/bump_feeds.py $(FLOW_DIR)/final.def -o signoff/fdc_bumps.toml
+
+check-bump-feeds: $(FLOW_DIR)/route.odb
+	bash checks/bump_feeds.sh $(FLOW_DIR)/final.def $(BUILD)/bumps
+
+# The VDD straps on M9 moved 2 um east, and a missing DEF, must fail the check.
+test-check-bump-feeds: $(FLOW_DIR)/route.odb
+	@mkdir -p $(BUILD)/tmp
+	awk '/^SPECIALNETS/ { s = 1 } /^END SPECIALNETS/ { s = 0 } s && $$1 == "-" { net = $$2 } \
+		s && net == "VDD" && $$2 == "M9" && /SHAPE STRIPE/ { $$8 += 2000; $$12 += 2000 } { print }' \
+		$(FLOW_DIR)/final.def > $(BUILD)/tmp/vdd_moved.def
+	! bash checks/bump_feeds.sh $(BUILD)/tmp/vdd_moved.def $(BUILD)/tmp/bumps > $(BUILD)/tmp/check_bumps_moved.log 2>&1
+	@grep "bump feeds: FAIL" $(BUILD)/tmp/check_bumps_moved.log
+	! bash checks/bump_feeds.sh $(BUILD)/tmp/missing.def $(BUILD)/tmp/bumps
+	@echo "check-bump-feeds failed on the moved straps and on the missing DEF, as it should"
 
 # ROUTE GATE
 # Router markers or negative slack of the routed block fail unless signoff/pending lists them.
@@ -216,17 +286,29 @@ test-route-gate: $(FLOW_DIR)/route.odb
 
 # SIGN-OFF
 # The command's whole run, then the project's own checks of what it does not measure.
-OWN_CHECKS := check-floorplan-final check-clock-tree check-slvt check-2048 route-gate scan-sim four-state four-state-routed \
+OWN_CHECKS := check-floorplan-final check-clock-tree check-slvt check-2048 check-bump-feeds route-gate scan-sim four-state four-state-routed \
 	equivalence
 
 signoff: signoff-run
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) hold-classes bench-figures
+
+# Latency, throughput and high-water marks of the bench on the RTL, the synthesized and the routed netlists
+bench-figures:
+	bash checks/bench_figures.sh $(BUILD)/signoff/fdc
 
 signoff-run: $(FLOW_DIR)/final.gds views
 	$(call run_signoff,$(BUILD)/signoff/fdc)
 
 signoff-quick: $(FLOW_DIR)/route.odb
 	$(call run_signoff,$(BUILD)/signoff/fdc.quick,--only slack$(comma)electrical)
+
+# HOLD BY CLASS
+# Worst hold at FF of each class of path, one session a mode
+hold-classes: $(FLOW_DIR)/route.odb
+	for mode in func shift; do \
+		TIMING_MODE=$$mode $(call run_layout,flow/hold_classes.tcl,$(REPORT_DIR)/hold_classes_$$mode.log); \
+	done
+	@cat $(REPORT_DIR)/hold_classes_func.rpt $(REPORT_DIR)/hold_classes_shift.rpt
 
 # PICTURES
 picture: $(FLOW_DIR)/place.odb

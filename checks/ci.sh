@@ -40,6 +40,7 @@ step unit_fft bash tests/unit/fft/run.sh
 step unit_spectral bash tests/unit/spectral/run.sh
 step unit_csr bash tests/unit/csr/run.sh
 step unit_top bash tests/unit/top/run.sh
+step unit_mutants bash tests/mutants/run.sh
 
 # SIGN-OFF ON THE SOURCES
 step signoff_lock signoff lock
@@ -59,6 +60,10 @@ step check_clock_tree make check-clock-tree
 step test_check_clock_tree make test-check-clock-tree
 step check_slvt make check-slvt
 step test_check_slvt make test-check-slvt
+step check_bump_feeds make check-bump-feeds
+step test_check_bump_feeds make test-check-bump-feeds
+step test_scan_def make test-scan-def
+step test_check_handoff make test-check-handoff
 
 # NETLIST CHECKS
 step scan_sim make THREADS=4 scan-sim
