@@ -9,11 +9,55 @@ interface document.
 Views
 -----
 
-``make views`` writes the hand-off set under ``build/handoff/``: the GDS, a
-LEF abstract, Liberty timing views for the slow, typical and fast corners,
-the final netlist, SPEF for each corner and the SDC of each mode. The kit
-set-up script (``flow/kit_setup.sh``) rebuilds the macro set from the
-installed ASAP7 kit and leaves out the withdrawn 2048x39 macro.
+``make views`` writes the hand-off set under ``build/handoff/`` from the
+routed database. Each timing model is written in a session that holds one
+mode and one corner, because with several corners loaded the fast model takes
+the slow clock-to-output and hides hold misses at the top. The models and the
+SDC come from the constraints without ``set_driving_cell``, so that the chip's
+own drivers are not counted twice. No hand-off file sources a script or names
+a path of the build machine, and ``make views`` fails if one does.
+
+=========================  ====================================================  ===============  ==========
+File                       Contents                                              Mode, corner     Run
+=========================  ====================================================  ===============  ==========
+``fdc.gds``                Layout, SRAM macros as empty cells                    all              014
+``fdc.lef``                Abstract: pins, blockages, supply pins on M9          all              014
+``fdc.v``                  Routed netlist without fill cells                     all              014
+``fdc_func.sdc``           Clocks, port budgets and case values, flat            ``func``         014
+``fdc_shift.sdc``          The same for scan shift at 10 ns                      ``shift``        014
+``fdc_func_SS.lib``        Timing model                                          ``func``, SS     014
+``fdc_func_TT.lib``        Timing model                                          ``func``, TT     014
+``fdc_func_FF.lib``        Timing model                                          ``func``, FF     014
+``fdc_shift_SS.lib``       Timing model with the scan ports' arcs                ``shift``, SS    014
+``fdc_shift_TT.lib``       Timing model with the scan ports' arcs                ``shift``, TT    014
+``fdc_shift_FF.lib``       Timing model with the scan ports' arcs                ``shift``, FF    014
+``fdc_SS.spef``            Extracted parasitics                                  SS               014
+``fdc_TT.spef``            Extracted parasitics                                  TT               014
+``fdc_FF.spef``            Extracted parasitics                                  FF               014
+``fdc_scan.def``           DEF ``SCANCHAINS`` section, 16 ordered chains         ``shift``        014
+``fdc_scan.rpt``           Length, clock and inversion of each chain             ``shift``        014
+=========================  ====================================================  ===============  ==========
+
+One set of RC rules serves every corner, so the three SPEF files hold the
+same values. The timing models leave out exceptions that name internal pins,
+so the chip's timing run must take hold at the block's ports from the
+models and check the block's inside by its own sign-off. The kit set-up
+script (``flow/kit_setup.sh``) rebuilds the macro set from the installed
+ASAP7 kit and leaves out the withdrawn 2048x39 macro.
+
+SRAM macros
+-----------
+
+The 24 macros (``fakeram7_256x256``, ``fakeram_256x128``, ``fakeram_256x64``,
+``fakeregfile_64x64`` and ``fakeregfile_128x64``) are streamed into
+``fdc.gds`` as empty cells with their names. The chip's GDS merge must bring
+their layouts. The block's DRC ran with the macros as black boxes, so the
+rules inside and at the edge of each macro were not checked here.
+
+The macros have a typical Liberty view only. Their timing carries a 10%
+derate at every corner, and every figure that rests on a macro's view is an
+estimate: setup and hold on paths to and from the macros, their clock pins'
+insertion delay, the macro power and the static drop.
 
 Placement and pins
 ------------------
@@ -60,7 +104,24 @@ Resets and start-up
 -------------------
 
 ``rst_n`` and ``presetn`` may be asserted asynchronously and must be held low
-for at least 50 ns with both clocks running. After power-up, software does:
+for at least 50 ns with both clocks running. Each passes two asynchronous
+and two plain register stages in its own clock domain, so that every
+register of the domain enters and leaves reset on the same edge:
+
+=============================================  ==================================
+Event                                          Time
+=============================================  ==================================
+``rst_n`` low to ``out_valid`` low             at most 4 ``clk`` cycles
+``rst_n`` low to APB accesses refused          at most 3 ``pclk`` cycles
+``rst_n`` high to APB accesses reaching core   4 ``pclk`` cycles
+``presetn`` low to APB side in reset           2 ``pclk`` edges
+Kernel clear sweep after ``rst_n`` high        256 ``clk`` cycles
+Window sweep after ``CTRL.ENABLE``             256 ``clk`` cycles
+Lock sample to first correction                1648 ``clk`` cycles
+Block's last sample to first correction        640 ``clk`` cycles
+=============================================  ==================================
+
+After power-up, software does:
 
 1. Release both resets and wait 256 ``clk`` cycles for the kernel sweep
    (``STATUS.SWEEP`` low). Kernel writes are refused until then.
@@ -82,10 +143,26 @@ again.
 Power
 -----
 
-The supply pins are on M9. Feed each rail from bumps above the block at a
-pitch of 50 um or less. The block's static drop is held to its share of the
-3% budget per rail, with the macros taken at 6 mW for each 256x256, 3 mW for
-each 256x128 and 1.5 mW for each other macro.
+The supply pins are on M9, where each rail has straps of 1.6 um in pairs at
+an 8 um pitch. The static drop was signed off with the grid fed from a bump
+map above the block, and the chip's bumps must be at least as dense:
+
+==================  ==========================  ==========================
+Rail                VDD                         VSS
+==================  ==========================  ==========================
+Bump rows           y = 25, 75, 125, 175 um     y = 25, 75, 125, 175 um
+Bumps in a row      x = 25 um, then every 50    x = 50 um, then every 50
+Pad                 16 um, feeding its rail's   16 um, feeding its rail's
+                    M9 straps under it          M9 straps under it
+Bumps and points    28 bumps, 224 points        24 bumps, 192 points
+Worst drop          2.32% (run 014)             2.53% (run 014)
+==================  ==========================  ==========================
+
+Coordinates are from the block's southwest corner. The drop target is 3% per
+rail, shared with the chip's grid above the block. The macros were taken at
+their Liberty power plus 6 mW for each 256x256, 3 mW for each 256x128 and
+1.5 mW for each other macro, so the figures above are pessimistic against
+the macro power alone.
 
 Test
 ----
@@ -93,6 +170,17 @@ Test
 ``scan_mode`` and ``scan_en`` are low in functional use. In test mode the
 resets' asynchronous clear is held off, and each domain's reset comes from
 two flops on the chains. The 16 chains run from ``scan_in[i]`` to
-``scan_out[i]``, 15 on ``clk`` and chain 15 on ``pclk``. The ASAP7 scan flop
-has only an inverted output, so a chain may invert its data; the chain order
-and lengths are written by the scan stage to ``build/flow/reports/scan_chains.rpt``.
+``scan_out[i]``, 15 on ``clk`` with 1,011 or 1,012 flops and chain 15 on
+``pclk`` with 83. The ASAP7 scan flop has only an inverted output, so a chain
+may invert its data. ``fdc_scan.def`` gives the order of every chain, and
+``fdc_scan.rpt`` which chains invert. Each ``scan_out`` leaves through an AND
+gate with ``scan_mode``, so it is low in functional use.
+
+Not run
+-------
+
+* DRC inside the SRAM macros, which are empty cells here. The deck ran on a
+  sample of the die's windows, drawn by wire density.
+* Flat timing of the chip with these models, and a check of the models
+  against the block's own timing.
+* Any silicon measurement.

@@ -411,11 +411,17 @@ Signoff feeds the mesh at points that model the chip's bumps above the block:
 rows 50 um apart starting 25 um from the south edge, each rail's bumps 50 um
 apart along a row and the two rails alternating every 25 um. A 16 um pad
 joins the M9 straps of its rail that pass under it, at four points along
-each. These points follow the strap positions of the floorplan at P = 6, so
-they are written out in the sign-off configuration and must be moved with
-the die. Fed over all its top straps the grid dropped 1.90% (run 009); at the
-bumps, with the register files on the core grid alone, 5.25% (run 011); with
-their own grid, 2.53% (worst rail, run 012 trial).
+each, at 2 um and 6 um either side of the bump's centre, and only pads that
+fit inside the die are fed. ``flow/bump_feeds.py`` generates the points from
+the M9 straps and the die outline of the routed DEF into an include of the
+sign-off configuration (at P = 6, 28 VDD and 24 VSS bumps with 224 and 192
+points), and CI fails when the committed include differs from a fresh one,
+so a moved strap or a new die shows before sign-off.
+
+Fed over all its top straps the grid dropped 1.90% (run 009). At the bumps,
+with the register files on the core grid alone, it dropped 5.25% (run 011),
+and with their own grid 2.53% on the worst rail (run 012 trial, and run 014
+from a clean checkout).
 
 The static drop target is 3% per rail, shared between this block and the
 chip's grid above it. With 6 mW for each 256x256 macro, 3 mW for each
