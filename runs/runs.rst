@@ -26,6 +26,8 @@ Run  Stage reached    WNS SS     TNS       Hold FF       Overflow  DRC  Area um2
 011  sign-off, whole  +55.6 ps   0         +8.0 ps                 0    45,880     34db8d4
 012  route, IR trial  +51.9 ps   0         +5.8 ps       0         0                2faf78c
 013  sign-off, whole  +55.4 ps   0         +7.6 ps       0         0    45,824     e15a8f4
+014  sign-off, clean  +55.4 ps   0         +7.6 ps       0         0    45,824     10eac9c
+015  release          +55.4 ps   0         +7.6 ps                 0               10eac9c
 ===  ===============  =========  ========  ============  ========  ===  =========  ===========
 
 Run 004's hold is that of ``func``; the flow's own view, with ``scan_en``
