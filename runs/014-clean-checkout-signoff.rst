@@ -45,6 +45,20 @@ Scan chain DEF                  16 chains traced, 83 to 1,012 flops
 Hand-off text                   15 files, no sourcing line and no local path
 ==============================  ================================================
 
+The hand-off folder was searched for sourcing lines and local paths, the
+session logs left out (they stay in ``logs/`` and are not handed off); no
+file matched:
+
+.. code-block:: text
+
+   $ grep -rlE '^[[:space:]]*source[[:space:]]|/(opt|work|var|tmp|home)/|build/|PDK_ROOT' \
+         --exclude-dir=logs build/handoff; echo "grep exit $?"
+   grep exit 1
+   $ ls build/handoff
+   fdc.gds fdc.lef fdc.v fdc_FF.spef fdc_SS.spef fdc_TT.spef fdc_func.sdc fdc_func_FF.lib
+   fdc_func_SS.lib fdc_func_TT.lib fdc_scan.def fdc_scan.rpt fdc_shift.sdc fdc_shift_FF.lib
+   fdc_shift_SS.lib fdc_shift_TT.lib logs
+
 Hold by class
 -------------
 
