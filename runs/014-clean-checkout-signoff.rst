@@ -21,9 +21,14 @@ beside it on the same build for most of that time.
    PASS  record       19 of 19 items passed
    SIGNOFF PASS fdc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+A first clean-checkout run, of commit bc41b1e in a folder away from the
+project's tree, also gave SIGNOFF PASS, but with 28 checks: the lock had
+nothing to compare there. Run 014 was made from a checkout where the lock is
+compared, with the later notes' commit.
+
 The synthesized netlist, the routed DEF, the GDS and every hand-off file
-except the logs are byte-identical to those of run 013's build, so the
-layout picture of run 013 stands for this run. The lock now counts as a
+except the logs are byte-identical to those of run 013's build. The layout
+picture in ``runs/`` was drawn from this build. The lock now counts as a
 check (29 against 28 passed), since the limits hold the die-area goal.
 
 Own checks
