@@ -3,8 +3,9 @@ Release 1.0
 
 Release 1.0 is the ``fdc`` block at P = 6 on ASAP7: 16 flux lines, 1.4 GHz,
 24 SRAM macros, RTL frozen at commit 1315d39. It is built from commit
-10eac9c by ``make`` in an empty build folder, and later commits change only
-documents and run records.
+10eac9c by ``make`` in an empty build folder. Later commits change documents,
+run records, the picture and the hold report's library loading, none of
+which the database or the views depend on.
 
 Sign-off
 --------

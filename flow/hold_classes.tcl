@@ -4,15 +4,8 @@ set mode $::env(TIMING_MODE)
 set corner FF
 
 # ONE CORNER, ONE MODE
-define_corners $corner
-foreach vt {LVT SLVT} {
-    foreach group {INVBUF SIMPLE AO OA SEQ} {
-        read_liberty -corner $corner $kit_dir/lib/${group}_${vt}_${corner}.lib
-    }
-}
-foreach macro $macros {
-    read_liberty -corner $corner $kit_dir/lib/$macro.lib
-}
+set corners $corner
+read_corners
 read_db $flow_dir/final.odb
 set ::clock_tree_built 1
 read_sdc constraints/fdc_$mode.sdc
