@@ -63,7 +63,7 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
 set_keep_hierarchy -all -across
 
 # DESIGN
-read_rtl -top fdc -parameter PARTITIONS=$partitions {*}[design_files $design_json]
+read_rtl -top fdc -define FDC_PARTITIONS=$partitions {*}[design_files $design_json]
 link_design fdc
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc_file] $sdc_file
 
