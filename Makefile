@@ -5,11 +5,22 @@ THREADS ?= 8
 GDS_ALLOW_EMPTY ?=
 GDS_BLACK_BOXES ?= fake.*
 comma := ,
-PARTITIONS ?= 6
-DESIGN ?= design.json
-SIGNOFF_CONFIG ?= signoff/fdc.toml
 
-BUILD ?= build
+# CONFIGURATION
+# A sign-off configuration names its design description and build folder, and the description sets the
+# lane count. make CONFIG=fdc_p8 builds the P = 8 derivative beside the release in build/.
+CONFIG ?= fdc
+SIGNOFF_CONFIG := signoff/$(CONFIG).toml
+config_value = $(shell python3 flow/config_value.py $(SIGNOFF_CONFIG) $(1))
+DESIGN := $(call config_value,design)
+ifndef BUILD
+BUILD := $(call config_value,build)
+endif
+DEFINES := $(call config_value,defines)
+PARTITIONS := $(call config_value,partitions)
+BUMPS_INCLUDE := signoff/$(CONFIG)_bumps.toml
+SIGNOFF_OUT := $(BUILD)/signoff/$(CONFIG)
+
 KIT_DIR := $(BUILD)/kit
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR := $(BUILD)/flow
@@ -22,13 +33,13 @@ SYNTH_NETLIST := $(SYNTH_DIR)/fdc.v
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 
-export KIT_DIR FLOW_DIR PARTITIONS SYNTH_NETLIST FLOW_HOME PDK_ROOT HANDOFF_DIR
+export CONFIG KIT_DIR FLOW_DIR PARTITIONS SYNTH_NETLIST FLOW_HOME PDK_ROOT HANDOFF_DIR
 
 include tools/tools.mk
 
 RTL_FILES = $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN)))
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-SETTINGS := flow/settings.tcl
+SETTINGS := flow/settings.tcl $(wildcard flow/$(CONFIG).tcl)
 
 .PHONY: all cases ci kit synth floorplan pdn scan place cts route final views early picture picture-routed \
 	check-floorplan check-floorplan-final test-check-floorplan check-2048 test-check-2048 check-clock-tree test-check-clock-tree \
@@ -55,7 +66,7 @@ $(KIT_DIR)/manifest.sum: $(STAMP_DIR)/kit.sum
 kit: $(KIT_DIR)/manifest.sum
 
 # SYNTHESIS
-$(eval $(call content_stamp,synth,$(DESIGN) $(RTL_FILES) tools/synth.tcl $(CONSTRAINTS) $(KIT_DIR)/manifest.sum,$(PARTITIONS)))
+$(eval $(call content_stamp,synth,$(DESIGN) $(RTL_FILES) rtl/fdc_partitions.vh tools/synth.tcl $(CONSTRAINTS) $(KIT_DIR)/manifest.sum,$(PARTITIONS)))
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
 	$(run_synthesis)
@@ -181,7 +192,7 @@ test-check-handoff: $(HANDOFF_DIR)/fdc.lef
 
 # EARLY SIGN-OFF
 early: $(FLOW_DIR)/place.odb
-	$(call run_early,$(FLOW_DIR)/place.def,$(BUILD)/signoff/fdc.early)
+	$(call run_early,$(FLOW_DIR)/place.def,$(SIGNOFF_OUT).early)
 
 # CHECKS
 check-floorplan: $(FLOW_DIR)/place.odb
@@ -254,10 +265,10 @@ test-check-2048:
 # The sign-off's supply feed points follow the M9 straps of the routed block: the committed include must equal
 # a fresh one.
 bump-feeds: $(FLOW_DIR)/route.odb
-	python3 flow/bump_feeds.py $(FLOW_DIR)/final.def -o signoff/fdc_bumps.toml
+	python3 flow/bump_feeds.py $(FLOW_DIR)/final.def -o $(BUMPS_INCLUDE)
 
 check-bump-feeds: $(FLOW_DIR)/route.odb
-	bash checks/bump_feeds.sh $(FLOW_DIR)/final.def $(BUILD)/bumps
+	bash checks/bump_feeds.sh $(FLOW_DIR)/final.def $(BUILD)/bumps $(BUMPS_INCLUDE)
 
 # The VDD straps on M9 moved 2 um east, and a missing DEF, must fail the check.
 test-check-bump-feeds: $(FLOW_DIR)/route.odb
@@ -265,23 +276,23 @@ test-check-bump-feeds: $(FLOW_DIR)/route.odb
 	awk '/^SPECIALNETS/ { s = 1 } /^END SPECIALNETS/ { s = 0 } s && $$1 == "-" { net = $$2 } \
 		s && net == "VDD" && $$2 == "M9" && /SHAPE STRIPE/ { $$8 += 2000; $$12 += 2000 } { print }' \
 		$(FLOW_DIR)/final.def > $(BUILD)/tmp/vdd_moved.def
-	! bash checks/bump_feeds.sh $(BUILD)/tmp/vdd_moved.def $(BUILD)/tmp/bumps > $(BUILD)/tmp/check_bumps_moved.log 2>&1
+	! bash checks/bump_feeds.sh $(BUILD)/tmp/vdd_moved.def $(BUILD)/tmp/bumps $(BUMPS_INCLUDE) > $(BUILD)/tmp/check_bumps_moved.log 2>&1
 	@grep "bump feeds: FAIL" $(BUILD)/tmp/check_bumps_moved.log
-	! bash checks/bump_feeds.sh $(BUILD)/tmp/missing.def $(BUILD)/tmp/bumps
+	! bash checks/bump_feeds.sh $(BUILD)/tmp/missing.def $(BUILD)/tmp/bumps $(BUMPS_INCLUDE)
 	@echo "check-bump-feeds failed on the moved straps and on the missing DEF, as it should"
 
 # ROUTE GATE
 # Router markers or negative slack of the routed block fail unless signoff/pending lists them.
 route-gate: $(FLOW_DIR)/route.odb
-	bash checks/route_gate.sh $(REPORT_DIR)
+	bash checks/route_gate.sh $(REPORT_DIR) $(CONFIG)
 
 test-route-gate: $(FLOW_DIR)/route.odb
 	@rm -rf $(BUILD)/tmp/gate && mkdir -p $(BUILD)/tmp/gate
 	cp $(REPORT_DIR)/route_drc.rpt $(REPORT_DIR)/final_func_timing.rpt $(REPORT_DIR)/final_shift_timing.rpt $(BUILD)/tmp/gate/
 	sed -i 's/^hold_FF_wns_ps .*/hold_FF_wns_ps -3.0/' $(BUILD)/tmp/gate/final_func_timing.rpt
-	! bash checks/route_gate.sh $(BUILD)/tmp/gate
+	! bash checks/route_gate.sh $(BUILD)/tmp/gate $(CONFIG)
 	rm $(BUILD)/tmp/gate/final_shift_timing.rpt
-	! bash checks/route_gate.sh $(BUILD)/tmp/gate
+	! bash checks/route_gate.sh $(BUILD)/tmp/gate $(CONFIG)
 	@echo "the route gate failed on a negative hold and on a missing report, as it should"
 
 # SIGN-OFF
@@ -294,13 +305,13 @@ signoff: signoff-run
 
 # Latency, throughput and high-water marks of the bench on the RTL, the synthesized and the routed netlists
 bench-figures:
-	bash checks/bench_figures.sh $(BUILD)/signoff/fdc
+	bash checks/bench_figures.sh $(SIGNOFF_OUT)
 
 signoff-run: $(FLOW_DIR)/final.gds views
-	$(call run_signoff,$(BUILD)/signoff/fdc)
+	$(call run_signoff,$(SIGNOFF_OUT))
 
 signoff-quick: $(FLOW_DIR)/route.odb
-	$(call run_signoff,$(BUILD)/signoff/fdc.quick,--only slack$(comma)electrical)
+	$(call run_signoff,$(SIGNOFF_OUT).quick,--only slack$(comma)electrical)
 
 # HOLD BY CLASS
 # Worst hold at FF of each class of path, one session a mode
@@ -328,13 +339,14 @@ picture-routed: $(FLOW_DIR)/route.odb
 # CASES AND CI
 cases:
 	python3 model/gen_cases.py
+	python3 model/gen_cases.py --partitions 8 --out tests/cases/p8
 
 ci:
 	bash checks/ci.sh
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR) $(HANDOFF_DIR) $(BUILD)/tmp $(BUILD)/signoff/fdc.early \
-		$(BUILD)/signoff/fdc $(BUILD)/signoff/fdc.quick
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(STAMP_DIR) $(HANDOFF_DIR) $(BUILD)/tmp $(SIGNOFF_OUT).early \
+		$(SIGNOFF_OUT) $(SIGNOFF_OUT).quick
 
 FORCE:
 

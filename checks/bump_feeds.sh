@@ -3,8 +3,8 @@ set -u
 cd "$(dirname "$0")/.."
 def_file=${1:-build/flow/final.def}
 out_dir=${2:-build/bumps}
-committed=signoff/fdc_bumps.toml
-fresh=$out_dir/fdc_bumps.toml
+committed=${3:-signoff/fdc_bumps.toml}
+fresh=$out_dir/$(basename "$committed")
 
 mkdir -p "$out_dir" || exit 1
 rm -f "$fresh"

@@ -2,11 +2,12 @@
 # Fails on a router marker or a negative slack of the routed block that signoff/pending does not list.
 set -u
 reports=${1:-build/flow/reports}
+config=${2:-fdc}
 pending=signoff/pending
 status=0
 
 listed() {
-    [ -f "$pending" ] && grep -q "^fdc:$1" "$pending"
+    [ -f "$pending" ] && grep -q "^$config:$1" "$pending"
 }
 
 # ROUTER MARKERS

@@ -84,7 +84,9 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, d
 # Two tiers of upright macros against the north and south core edges, with the middle band between them.
 # Each tier runs west to east: an edge channel, the two west pairs, a channel between the fields, then the
 # lane pairs with the past-spectra pair in their middle. Every pair faces across its own channel, and pairs
-# stand back to back. The channel width takes up what the tier leaves free, so it follows P and the area.
+# stand back to back. The channels take up what the tier leaves free, so they follow P and the area: in equal
+# shares, or under the pins rule in proportion to the signal pins that face each channel, with the edge and
+# the gap between the fields, which face macro backs alone, left at the halos.
 proc size_of {inst} {
     set master [$inst getMaster]
     list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]
@@ -117,6 +119,16 @@ proc snap {value step} {
     expr {round($value / $step) * $step}
 }
 
+proc signal_pins {inst} {
+    set count 0
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+            incr count
+        }
+    }
+    return $count
+}
+
 proc place_tier {west east north} {
     set pairs [concat $west $east]
     set used 0.0
@@ -126,14 +138,28 @@ proc place_tier {west east north} {
         }
     }
     set backs [expr {[llength $pairs] - 2}]
-    set channels [expr {[llength $pairs] + 2}]
-    set channel [expr {($::core_w - $used - $backs * 2 * $::macro_halo) / $channels}]
-    if {$channel < 2 * $::macro_halo} {
-        error "floorplan: channel of [format %.1f $channel] um leaves no room between the macros"
+    if {$::channel_rule eq "pins"} {
+        set edge $::macro_halo
+        set gap [expr {2 * $::macro_halo}]
+        set free [expr {$::core_w - $used - $backs * 2 * $::macro_halo - $edge - $gap}]
+        set weights [lmap pair $pairs {expr {[signal_pins [lindex $pair 0]] + [signal_pins [lindex $pair 1]]}}]
+        set total [tcl::mathop::+ {*}$weights]
+        set widths [lmap weight $weights {expr {$free * $weight / double($total)}}]
+    } else {
+        set channels [expr {[llength $pairs] + 2}]
+        set channel [expr {($::core_w - $used - $backs * 2 * $::macro_halo) / $channels}]
+        set edge $channel
+        set gap $channel
+        set widths [lrepeat [llength $pairs] $channel]
     }
-    set x [expr {$::margin_x + $channel}]
+    foreach width $widths {
+        if {$width < 2 * $::macro_halo} {
+            error "floorplan: channel of [format %.1f $width] um leaves no room between the macros"
+        }
+    }
+    set x [expr {$::margin_x + $edge}]
     set index 0
-    foreach pair $pairs {
+    foreach pair $pairs width $widths {
         lassign $pair left right
         lassign [size_of $left] left_w left_h
         lassign [size_of $right] right_w right_h
@@ -149,23 +175,37 @@ proc place_tier {west east north} {
         }
         place_macro -macro_name [$left getName] -orientation [lindex $orients 0] \
             -location [list [snap $x $::site_w] $left_y]
-        set x [expr {$x + $left_w + $channel}]
+        set x [expr {$x + $left_w + $width}]
         place_macro -macro_name [$right getName] -orientation [lindex $orients 1] \
             -location [list [snap $x $::site_w] $right_y]
         set x [expr {$x + $right_w}]
         incr index
         if {$index == [llength $west]} {
-            set x [expr {$x + $channel}]
+            set x [expr {$x + $gap}]
         } else {
             set x [expr {$x + 2 * $::macro_halo}]
         }
     }
-    puts [format "floorplan: %s tier channel %.2f um" [expr {$north ? "north" : "south"}] $channel]
-    return $channel
+    set tier [expr {$north ? "north" : "south"}]
+    if {$::channel_rule eq "pins"} {
+        puts [format "floorplan: %s tier edge %.2f um, gap %.2f um, channels %s um" $tier $edge $gap \
+            [join [lmap width $widths {format %.2f $width}] " "]]
+    } else {
+        puts [format "floorplan: %s tier channel %.2f um" $tier $channel]
+    }
+    return $widths
 }
-set channel_n [place_tier $west_n $east_n 1]
-set channel_s [place_tier $west_s $east_s 0]
+set channels_n [place_tier $west_n $east_n 1]
+set channels_s [place_tier $west_s $east_s 0]
 puts [format "floorplan: middle band %.2f um" $band]
+
+# The banks' channel carries two 224-bit reads and two 256-bit write-backs, whatever P.
+foreach widths [list $channels_n $channels_s] west [list $west_n $west_s] middle [list $middle_n $middle_s] {
+    set bank_channel [lindex $widths [expr {[llength $west] + $middle}]]
+    if {$bank_channel < $min_bank_channel} {
+        error [format "floorplan: bank channel of %.2f um, below %.1f um" $bank_channel $min_bank_channel]
+    }
+}
 
 # HALOS
 # A halo box holds the margins on the four sides, not coordinates.

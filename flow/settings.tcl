@@ -9,6 +9,8 @@ set aspect 1.6                      ;# width over height, wide side north
 set core_margin 3.0
 set macro_halo 2.0
 set min_band 12.0                   ;# least height of the middle band between the tiers
+set channel_rule equal              ;# equal shares, or pins: by the signal pins that face each channel
+set min_bank_channel 12.0           ;# um between the two past-spectra banks of a tier
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
@@ -54,6 +56,13 @@ set route_hold_margin 15              ;# ps; extraction took 7.5 ps of FF hold f
 set route_time_limit 3600             ;# s of detailed routing
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set eco_hold_margin 5                 ;# ps on extracted wires; a wider one pads thousands of ends that meet
+
+# CONFIGURATION
+# A derivative's own settings, where it has a file, follow the release's.
+set config_settings flow/$::env(CONFIG).tcl
+if {[file exists $config_settings]} {
+    source $config_settings
+}
 
 proc read_libraries {corner} {
     foreach vt {LVT SLVT} {

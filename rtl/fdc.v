@@ -1,6 +1,8 @@
 // Long-tail flux distortion corrector for 16 flux lines.
+`include "fdc_partitions.vh"
+
 module fdc #(
-  parameter integer PARTITIONS = 6
+  parameter integer PARTITIONS = `FDC_PARTITIONS
 ) (
   input  wire        clk,
   input  wire        rst_n,
