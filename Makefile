@@ -43,7 +43,7 @@ SETTINGS := flow/settings.tcl $(wildcard flow/$(CONFIG).tcl)
 
 .PHONY: all cases ci kit synth floorplan pdn scan place cts route final views early picture picture-routed \
 	check-floorplan check-floorplan-final test-check-floorplan check-2048 test-check-2048 check-clock-tree test-check-clock-tree \
-	check-slvt test-check-slvt route-gate test-route-gate hold-classes bench-figures bump-feeds check-bump-feeds test-check-bump-feeds signoff signoff-run signoff-quick clean FORCE
+	check-slvt test-check-slvt route-gate test-route-gate hold-classes bench-figures channel-congestion kernel-read bump-feeds check-bump-feeds test-check-bump-feeds signoff signoff-run signoff-quick clean FORCE
 .DELETE_ON_ERROR:
 
 all: final views check-clock-tree check-slvt
@@ -313,6 +313,17 @@ signoff-run: $(FLOW_DIR)/final.gds views
 signoff-quick: $(FLOW_DIR)/route.odb
 	$(call run_signoff,$(SIGNOFF_OUT).quick,--only slack$(comma)electrical)
 
+# CHANNELS AND KERNEL READ
+# Global-route use at the mouth of every macro channel, from the tree's database
+channel-congestion: $(FLOW_DIR)/cts.odb
+	$(call run_layout,flow/channel_congestion.tcl,$(REPORT_DIR)/channel_congestion.log)
+	@cat $(REPORT_DIR)/channel_congestion.rpt
+
+# Slack at SS of each lane's kernel read, from macro to multiplier register, on the placed database
+kernel-read: $(FLOW_DIR)/place.odb
+	$(call run_layout,flow/kernel_read.tcl,$(REPORT_DIR)/kernel_read.log)
+	@cat $(REPORT_DIR)/kernel_read.rpt
+
 # HOLD BY CLASS
 # Worst hold at FF of each class of path, one session a mode
 hold-classes: $(FLOW_DIR)/route.odb
@@ -327,11 +338,14 @@ picture: $(FLOW_DIR)/place.odb
 	PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_PNG=$(REPORT_DIR)/placed.png \
 		$(call run_viewer,flow/picture.tcl,$(REPORT_DIR)/picture.log)
 
-# The routed block without a heat map, and the placed block's congestion estimate from its nets
+# The routed block without a heat map, also into runs/ (routed.png, routed_p8.png), and the placed block's
+# congestion estimate from its nets
+RUNS_PICTURE := runs/$(CONFIG:fdc%=routed%).png
 picture-routed: $(FLOW_DIR)/route.odb
 	@mkdir -p $(REPORT_DIR)
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(REPORT_DIR)/routed.png PICTURE_HEAT_MAP= PICTURE_WIDTH=560 \
 		$(call run_viewer,flow/picture.tcl,$(REPORT_DIR)/picture_routed.log)
+	cp $(REPORT_DIR)/routed.png $(RUNS_PICTURE)
 	PICTURE_DEF=$(FLOW_DIR)/cts.def PICTURE_PNG=$(REPORT_DIR)/congestion.png \
 		PICTURE_HEAT_MAP="Estimated Congestion (RUDY)" PICTURE_WIDTH=900 \
 		$(call run_viewer,flow/picture.tcl,$(REPORT_DIR)/picture_congestion.log)
