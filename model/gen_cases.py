@@ -8,17 +8,21 @@ import numpy as np
 
 import fdc_model as model
 
-PARTITIONS = 6
+RELEASE_PARTITIONS = 6
 CHANNELS = model.CHANNELS
 FULL_SCALE = 32767
-KERNEL_LINE_LIMIT = 1600
+
+# Every APB write takes about 60 ns in the bench, so a set of 2,000 lines and its address writes
+# loads in about 130 us of a case run's 200 us watchdog.
+KERNEL_LINE_LIMIT = 2000
 NEXT_LINE_LIMIT = 40        # loaded over APB during the run, before frame F - 1 ends
 
 
 class Case:
-    def __init__(self, name, length):
+    def __init__(self, name, length, partitions):
         self.name = name
         self.length = length
+        self.partitions = partitions
         self.trace = [(0, 0, 0)] * length
         self.taps = [None] * CHANNELS
         self.next_taps = [None] * CHANNELS
@@ -28,10 +32,10 @@ class Case:
         self.counts = (0, 0, 0)    # sync errors, empty cycles, re-locks
 
     def kernels(self):
-        return (model.kernel_set(self.taps, PARTITIONS), model.kernel_set(self.next_taps, PARTITIONS))
+        return (model.kernel_set(self.taps, self.partitions), model.kernel_set(self.next_taps, self.partitions))
 
     def run(self):
-        return model.run(self.trace, self.kernels(), self.swap_frame, PARTITIONS)
+        return model.run(self.trace, self.kernels(), self.swap_frame, self.partitions)
 
 
 # SIGNALS
@@ -81,36 +85,36 @@ def place_stream(case, lock, signals):
 
 # KERNELS
 
-def tail_taps(rng):
+def tail_taps(rng, partitions):
     """Direct path, a short tail inside lane 0 and a long exponential tail over every lane."""
-    n = np.arange(PARTITIONS * model.BLOCK)
+    n = np.arange(partitions * model.BLOCK)
     short_tail = rng.choice([-1, 1]) * rng.uniform(5e-4, 2e-3) * np.exp(-n / rng.uniform(4, 16))
     short_tail[model.BLOCK:] = 0
 
-    # Keep the long tail near 5e-6 per tap, so lanes 1 to 5 round to a few non-zero slots
-    # and a whole set stays under the kernel file limit.
+    # Keep the long tail near 5e-6 per tap, so every lane after lane 0 rounds to a few
+    # non-zero slots and a whole set stays under the kernel file limit.
     long_tail = rng.choice([-1, 1]) * rng.uniform(2.5e-6, 5e-6) * np.exp(-n / rng.uniform(150, 600))
     taps = short_tail + long_tail
     taps[0] += rng.uniform(0.80, 0.95)
     return taps
 
 
-def two_tap_taps(rng, dc, nyquist):
+def two_tap_taps(rng, dc, nyquist, partitions):
     """Lane 0 holds a two-tap kernel of the given DC and Nyquist gains, later lanes small band-pass bumps."""
-    taps = np.zeros(PARTITIONS * model.BLOCK)
+    taps = np.zeros(partitions * model.BLOCK)
     taps[0] = (dc + nyquist) / 2
     taps[1] = (dc - nyquist) / 2
     n = np.arange(model.BLOCK)
-    for p in range(1, PARTITIONS):
+    for p in range(1, partitions):
         centre = rng.integers(8, 57)
         bump = np.kaiser(model.BLOCK, 6) * np.cos(2 * np.pi * centre * n / 128 + rng.uniform(0, np.pi))
         taps[p * model.BLOCK:(p + 1) * model.BLOCK] = bump / np.abs(bump).sum() * 2e-3
     return taps
 
 
-def bump_taps(lane, gain):
+def bump_taps(lane, gain, partitions):
     """Low-pass Kaiser bump in one lane."""
-    taps = np.zeros(PARTITIONS * model.BLOCK)
+    taps = np.zeros(partitions * model.BLOCK)
     window = np.kaiser(model.BLOCK, 5)
     taps[lane * model.BLOCK:(lane + 1) * model.BLOCK] = window / window.sum() * gain
     return taps
@@ -118,23 +122,32 @@ def bump_taps(lane, gain):
 
 # CASES
 
-def workload():
-    case = Case("workload", 8200)
+def workload_length(partitions, lock):
+    # The run ends with the output of block P, so the last lane reaches the output and the power
+    # window from block P holds a whole frame. The release keeps the 8,200 cycles it was signed off with.
+    if partitions == RELEASE_PARTITIONS:
+        return 8200
+    return lock + model.FIRST_OUTPUT + model.FRAME * (partitions + 1)
+
+
+def workload(partitions):
+    lock = 7
+    case = Case("workload", workload_length(partitions, lock), partitions)
     rng = np.random.default_rng(1001)
-    case.taps = [tail_taps(rng) for _ in range(CHANNELS)]
+    case.taps = [tail_taps(rng, partitions) for _ in range(CHANNELS)]
     signals = flux_stream(rng, case.length // CHANNELS + 1)
-    for t in range(7):
+    for t in range(lock):
         case.trace[t] = (1, 9 + t, int(rng.integers(-2000, 2000)))
-    place_stream(case, 7, signals)
+    place_stream(case, lock, signals)
     return case
 
 
-def short():
+def short(partitions):
     # Lines 0 to 14 carry channels 1 to 15 before the first channel-0 sample, so that
     # dropping the first k lines (k = 0 to 15) starts the stream at every phase.
-    case = Case("short", 3800)
+    case = Case("short", 3800, partitions)
     rng = np.random.default_rng(1002)
-    case.taps = [tail_taps(rng) for _ in range(CHANNELS)]
+    case.taps = [tail_taps(rng, partitions) for _ in range(CHANNELS)]
     signals = flux_stream(rng, case.length // CHANNELS + 1)
     for t in range(15):
         case.trace[t] = (1, t + 1, int(signals[t + 1][0]))
@@ -142,8 +155,8 @@ def short():
     return case
 
 
-def review():
-    case = Case("review", 6000)
+def review(partitions):
+    case = Case("review", 6000, partitions)
     rng = np.random.default_rng(1003)
     length = case.length // CHANNELS + 1
     signals = np.zeros((CHANNELS, length), dtype=int)
@@ -153,10 +166,10 @@ def review():
     signals[1] = -2000
     signals[2] = full_scale_square(length, 128)
     signals[3] = full_scale_square(length, 128, 32)
-    case.taps[0] = two_tap_taps(rng, 0.77, 0.49)
-    case.taps[1] = two_tap_taps(rng, 0.49, 0.77)
-    case.taps[2] = tail_taps(rng)
-    case.taps[3] = tail_taps(rng)
+    case.taps[0] = two_tap_taps(rng, 0.77, 0.49, partitions)
+    case.taps[1] = two_tap_taps(rng, 0.49, 0.77, partitions)
+    case.taps[2] = tail_taps(rng, partitions)
+    case.taps[3] = tail_taps(rng, partitions)
 
     # Nyquist tones and constants
     alternate = np.where(np.arange(length) % 2 == 0, 1, -1)
@@ -165,7 +178,7 @@ def review():
     signals[6] = FULL_SCALE * alternate
     signals[7] = FULL_SCALE
     for c in range(4, 8):
-        case.taps[c] = two_tap_taps(rng, rng.uniform(0.3, 0.9), rng.uniform(-0.9, 0.9))
+        case.taps[c] = two_tap_taps(rng, rng.uniform(0.3, 0.9), rng.uniform(-0.9, 0.9), partitions)
 
     # full-scale inputs
     signals[8] = np.where(rng.integers(0, 2, length) == 1, FULL_SCALE, -FULL_SCALE - 1)
@@ -177,34 +190,34 @@ def review():
     signals[14] = full_scale_square(length, 128, 64)
     signals[15] = full_scale_square(length, 128, 96)
     for c in range(8, CHANNELS):
-        case.taps[c] = tail_taps(rng)
+        case.taps[c] = tail_taps(rng, partitions)
 
     # A DC gain above one drives channel 15 into output saturation.
-    case.taps[15] += bump_taps(1, 0.5)
+    case.taps[15] += bump_taps(1, 0.5, partitions)
 
     place_stream(case, 3, signals)
     return case
 
 
-def swap():
+def swap(partitions):
     # The next set has a few words on one channel of every pair, short enough to load over
     # APB while running. Every other channel drops to zero correction from frame F on.
-    case = Case("swap", 7300)
+    case = Case("swap", 7300, partitions)
     rng = np.random.default_rng(1004)
-    case.taps = [tail_taps(rng) for _ in range(CHANNELS)]
+    case.taps = [tail_taps(rng, partitions) for _ in range(CHANNELS)]
     for j in range(model.PAIRS):
-        case.next_taps[2 * j + j % 2] = bump_taps(j % PARTITIONS, (-1) ** j * 1e-3)
+        case.next_taps[2 * j + j % 2] = bump_taps(j % partitions, (-1) ** j * 1e-3, partitions)
     case.swap_frame = 3
     signals = flux_stream(rng, case.length // CHANNELS + 1)
     place_stream(case, 2, signals)
     return case
 
 
-def relock(name="relock", length=9000, seed=1005, slip=3000):
+def relock(partitions, name="relock", length=9000, seed=1005, slip=3000):
     # One empty cycle at the slip, after which each channel arrives one cycle late.
-    case = Case(name, length)
+    case = Case(name, length, partitions)
     rng = np.random.default_rng(seed)
-    case.taps = [tail_taps(rng) for _ in range(CHANNELS)]
+    case.taps = [tail_taps(rng, partitions) for _ in range(CHANNELS)]
     signals = flux_stream(rng, case.length // CHANNELS + 1)
     lock = 5
     for t in range(case.length):
@@ -221,16 +234,16 @@ def relock(name="relock", length=9000, seed=1005, slip=3000):
     return case
 
 
-def relock_late():
+def relock_late(partitions):
     # The re-lock comes 2065 cycles after the lock, 17 modulo 128, so its flush meets
     # the inverse transform early in a block instead of past its middle.
-    return relock("relock_late", 5200, 1007, 2048)
+    return relock(partitions, "relock_late", 5200, 1007, 2048)
 
 
-def sync():
-    case = Case("sync", 5000)
+def sync(partitions):
+    case = Case("sync", 5000, partitions)
     rng = np.random.default_rng(1006)
-    case.taps = [tail_taps(rng) for _ in range(CHANNELS)]
+    case.taps = [tail_taps(rng, partitions) for _ in range(CHANNELS)]
     signals = flux_stream(rng, case.length // CHANNELS + 1)
     lock = 1
     place_stream(case, lock, signals)
@@ -274,7 +287,7 @@ def write_lines(path, lines):
         handle.writelines(line + "\n" for line in lines)
 
 
-def check_coverage(first_words, next_words):
+def check_coverage(case, first_words, next_words):
     lanes = {address >> 10 for address, _ in first_words}
     channels = {(address >> 6) & 0xF for address, _ in first_words}
     slots = {address & 0x3F for address, _ in first_words + next_words}
@@ -283,7 +296,7 @@ def check_coverage(first_words, next_words):
         problems.append(f"kernel.hex has {len(first_words)} lines")
     if len(next_words) > NEXT_LINE_LIMIT:
         problems.append(f"kernel_next.hex has {len(next_words)} lines")
-    if lanes != set(range(PARTITIONS)) or channels != set(range(CHANNELS)) or len(slots) != model.SLOTS:
+    if lanes != set(range(case.partitions)) or channels != set(range(CHANNELS)) or len(slots) != model.SLOTS:
         problems.append("a lane, channel or slot has no coefficient")
     return problems
 
@@ -294,6 +307,9 @@ def check_result(case, result):
         for c in range(CHANNELS):
             if not any(out[2] for out in result.outputs if out[0] and out[1] == c):
                 problems.append(f"channel {c} output is all zero")
+        without_last = model.run(case.trace, case.kernels(), case.swap_frame, case.partitions - 1)
+        if without_last.outputs == result.outputs:
+            problems.append(f"lane {case.partitions - 1} never reaches the output")
     if case.lock is not None and (not result.locks or result.locks[0][0] != case.lock):
         problems.append(f"first lock at {result.locks[0][0] if result.locks else None}, not {case.lock}")
     if case.relock is not None:
@@ -315,7 +331,7 @@ def write_case(case, result, folder):
     write_lines(os.path.join(folder, "expected.hex"), [f"{word(*cycle):06x}" for cycle in result.outputs])
     write_lines(os.path.join(folder, "kernel.hex"), [f"{(a << 32) | d:012x}" for a, d in first_words])
     write_lines(os.path.join(folder, "kernel_next.hex"), [f"{(a << 32) | d:012x}" for a, d in next_words])
-    params = [case.length, len(first_words), len(next_words), case.swap_frame, PARTITIONS,
+    params = [case.length, len(first_words), len(next_words), case.swap_frame, case.partitions,
               result.sync_errors, result.empty_cycles, result.relocks]
     write_lines(os.path.join(folder, "params.hex"), [f"{value:08x}" for value in params])
     return first_words, next_words
@@ -324,16 +340,23 @@ def write_case(case, result, folder):
 def main():
     parser = argparse.ArgumentParser()
     repository = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-    parser.add_argument("--out", default=os.path.join(repository, "tests", "cases"))
+    parser.add_argument("--out", help="tests/cases at P = 6 and tests/cases/pN at other P unless given")
+    parser.add_argument("--partitions", type=int, default=RELEASE_PARTITIONS, choices=range(2, 9))
     arguments = parser.parse_args()
+
+    folder = os.path.join(repository, "tests", "cases")
+    if arguments.out:
+        folder = arguments.out
+    elif arguments.partitions != RELEASE_PARTITIONS:
+        folder = os.path.join(folder, f"p{arguments.partitions}")
 
     start = time.time()
     failed = False
     for build in CASES:
-        case = build()
+        case = build(arguments.partitions)
         result = case.run()
-        first_words, next_words = write_case(case, result, os.path.join(arguments.out, case.name))
-        problems = check_coverage(first_words, next_words) + check_result(case, result)
+        first_words, next_words = write_case(case, result, os.path.join(folder, case.name))
+        problems = check_coverage(case, first_words, next_words) + check_result(case, result)
         valid = sum(out[0] for out in result.outputs)
         print(f"{case.name:11s} {case.length:6d} cycles  {valid:5d} valid out  kernel {len(first_words):4d}+{len(next_words):2d}"
               f"  sync {result.sync_errors:3d}  empty {result.empty_cycles:3d}  relocks {result.relocks}"
