@@ -1,6 +1,8 @@
 /* verilator lint_off WIDTHEXPAND */
 /* verilator lint_off WIDTHTRUNC */
 /* verilator lint_off ZERODLY */
+`include "fdc_partitions.vh"
+
 module fdc_tb;
   timeunit 1ns;
   timeprecision 1fs;
@@ -28,7 +30,8 @@ module fdc_tb;
   localparam int OUTPUT_OVERFLOW = 6;
   localparam int SWAP_IGNORED    = 7;
 
-  localparam int P             = 6;     // lanes of the top as built
+  localparam int P             = `FDC_PARTITIONS;
+  localparam int RELEASE_P     = 6;     // its cases sit in tests/cases, other P in tests/cases/pN
   localparam int FIRST_OUTPUT  = 1648;
   localparam int FRAME         = 1024;
   localparam int RESET_NS      = 50;
@@ -147,7 +150,7 @@ module fdc_tb;
   end
 
   // CASE FILES
-  string       cases_dir = "tests/cases";
+  string       cases_dir = P == RELEASE_P ? "tests/cases" : $sformatf("tests/cases/p%0d", P);
   logic [20:0] input_lines [MAX_LINES];
   logic [20:0] expected_lines [MAX_LINES];
   logic [44:0] kernel_lines [MAX_KERNEL];
@@ -175,7 +178,8 @@ module fdc_tb;
     if (trace_length > MAX_LINES || kernel_count > MAX_KERNEL || kernel_next_count > MAX_KERNEL)
       fail($sformatf("case %s is larger than the bench arrays", name));
     if (params[4] != P)
-      fail($sformatf("case %s is for %0d partitions", name, params[4]));
+      fail($sformatf("case %s under %s is for %0d partitions, the bench is built for %0d",
+                     name, cases_dir, params[4], P));
 
     for (int i = 0; i < MAX_LINES; i++) begin
       input_lines[i] = '0;
@@ -282,6 +286,7 @@ module fdc_tb;
   longint last_valid = -1;
   longint valid_count;
   longint valid_window_end;
+  longint power_window_start = -1;
 
   // latency bookkeeping of the first lock
   longint input_cycle [16][1024];
@@ -351,6 +356,8 @@ module fdc_tb;
     if (cycle == 1)
       clock_period = $realtime - last_clk_edge;
     last_clk_edge = $realtime;
+    if (cycle == power_window_start)
+      $display("FIGURE power_window_ns %0.3f", $realtime);
 
     word = stream_word(cycle);
     if (cycle == wrong_channel_cycle && word[20])
@@ -569,6 +576,8 @@ module fdc_tb;
   // Reset pins change 1 ns after a pclk edge, so an access started at the
   // release is sampled as setup by the next edge.
   task automatic power_up();
+    logic [31:0] lanes;
+
     check_mode = CHECK_OFF;
     next_edge();
     #0.5;
@@ -580,6 +589,10 @@ module fdc_tb;
     rst_n = 1'b1;
     presetn = 1'b1;
     wait_status(SWEEP, 1'b0);
+
+    read_register(PARTITIONS, lanes);
+    $display("PARTITIONS register reads %0d, bench built for %0d", lanes, P);
+    check("PARTITIONS after power-up", lanes, P);
   endtask
 
   longint core_reset_cycle;     // core cycle in which rst_n last fell
@@ -757,12 +770,24 @@ module fdc_tb;
     check_true("one correction sample per cycle", valid_count == valid_window_end - first_valid + 1);
   endtask
 
+  // POWER WINDOW
+  // The last lane multiplies live spectra from block P - 1 on, so the window
+  // for power starts with the first output of block P and runs to the end of
+  // the trace.
+  task automatic mark_power_window();
+    power_window_start = plan_origin + (case_lock_line - plan_first) + FIRST_OUTPUT + FRAME * P;
+    check_true($sformatf("power window of %0d cycles from block %0d to the end of the trace",
+                         trace_end() - power_window_start + 1, P), trace_end() - power_window_start + 1 >= 256);
+  endtask
+
   // RUNS
 
   task automatic run_case(input string name);
     prepare(name);
     start_trace();
     valid_window_end = trace_end();
+    if (name == "workload")
+      mark_power_window();
     finish_trace(name);
     if (name == "workload")
       report_figures();
@@ -1282,7 +1307,7 @@ module fdc_tb;
     end
     write_register(KERNEL_ADDRESS, ((P - 1) << 10) | 32'h03FF);
     write_register(KERNEL_DATA, 32'h0BAD_F00D);
-    check_register("KERNEL_ADDRESS after the last lane's last word", KERNEL_ADDRESS, P << 10);
+    check_register("KERNEL_ADDRESS after the last lane's last word", KERNEL_ADDRESS, (P << 10) & 32'h1FFF);
 
     // kernel access during the enable sweep
     write_register(KERNEL_ADDRESS, 32'h0009);

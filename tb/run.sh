@@ -2,15 +2,24 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-build="$root/build/bench"
+build=${BENCH_BUILD:-$root/build/bench}
 period_ns=${PERIOD_NS:-0.7143}
 tests="workload phases review swap start relock relock_late sync resets reset_transfer apb_errors"
+
+# LANE COUNT
+# Without PARTITIONS the header's default is built. A set lane count goes to the RTL and the
+# bench as a define, and builds and logs in a folder of its own.
+defines=()
+if [ -n "${PARTITIONS:-}" ]; then
+  defines=(-DFDC_PARTITIONS="$PARTITIONS")
+  build=$build/p$PARTITIONS
+fi
 
 mkdir -p "$build"
 cd "$root"
 
-if ! verilator --binary --timing -j 0 -O3 -Wno-fatal -Wno-lint -Wno-style \
-    --timescale 1ns/1fs --top-module fdc_tb -Mdir "$build/obj" -o fdc_tb \
+if ! verilator --binary --timing -j "${BENCH_JOBS:-0}" -O3 -Wno-fatal -Wno-lint -Wno-style \
+    --timescale 1ns/1fs --top-module fdc_tb -Mdir "$build/obj" -o fdc_tb -Irtl "${defines[@]}" \
     rtl/*.v tb/models/*.v tb/fdc_tb.sv > "$build/build.log" 2>&1; then
   tail -n 30 "$build/build.log"
   echo "build failed, see $build/build.log"
