@@ -25,10 +25,11 @@ step() {
     fi
 }
 
-# Generated cases must equal the committed ones.
+# Generated cases must equal the committed ones, at P = 6 in tests/cases and at P = 8 in tests/cases/p8.
 cases_current() {
-    rm -rf build/ci/cases
-    python3 model/gen_cases.py --out build/ci/cases && diff -r -x README.rst tests/cases build/ci/cases
+    rm -rf build/ci/cases build/ci/cases_p8
+    python3 model/gen_cases.py --out build/ci/cases && diff -r -x README.rst -x p8 tests/cases build/ci/cases &&
+        python3 model/gen_cases.py --partitions 8 --out build/ci/cases_p8 && diff -r tests/cases/p8 build/ci/cases_p8
 }
 
 # MODEL
@@ -45,6 +46,8 @@ step unit_mutants bash tests/mutants/run.sh
 # SIGN-OFF ON THE SOURCES
 step signoff_lock signoff lock
 step signoff_function signoff run signoff/fdc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+step signoff_function_p8 signoff run signoff/fdc_p8.toml --only lock,design,bench,coverage,mutants \
+    --out build/p8/signoff/ci_function
 
 # FLOW AT FULL SIZE
 step flow_route make THREADS="$threads" final views
@@ -73,6 +76,23 @@ step four_state_routed make four-state-routed
 step test_four_state make test-four-state
 step equivalence make THREADS=4 equivalence
 step test_equivalence make THREADS=4 test-equivalence
+
+# DERIVATIVE AT P = 8
+# Its flow through routing and views, and the checks of the layout; the scan, four-state and equivalence
+# runs of its netlists are left to make signoff, to keep CI near half an hour.
+p8() {
+    make CONFIG=fdc_p8 THREADS="$threads" "$@"
+}
+step p8_flow_route p8 final views
+step p8_early p8 early
+step p8_route_gate p8 route-gate
+step p8_check_floorplan p8 check-floorplan
+step p8_check_floorplan_final p8 check-floorplan-final
+step p8_check_2048 p8 check-2048
+step p8_check_clock_tree p8 check-clock-tree
+step p8_check_slvt p8 check-slvt
+step p8_check_bump_feeds p8 check-bump-feeds
+step p8_planted_faults bash tests/mutants/run_p8.sh
 
 echo "steps that failed:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -14,7 +14,7 @@ for partitions in ${PARTITIONS_LIST:-6 2 8}; do
   mkdir -p "$work"
   echo "== PARTITIONS=$partitions"
   if ! verilator --binary --timing --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -O1 \
-      --x-assign unique --x-initial unique --top-module tb_fdc_top -GPARTITIONS=$partitions \
+      --x-assign unique --x-initial unique --top-module tb_fdc_top -GPARTITIONS=$partitions -I"$rtl" \
       -Mdir "$work/obj" -o sim "$rtl"/*.v "$root"/tb/models/*.v "$here/tb_fdc_top.sv" > "$work/build.log" 2>&1; then
     tail -n 20 "$work/build.log"
     failed=$((failed + 1))
