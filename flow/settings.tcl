@@ -14,6 +14,10 @@ set min_bank_channel 12.0           ;# um between the two past-spectra banks of 
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
+# POWER GRID
+set mesh_width 1.6                  ;# um, each rail's M8 and M9 straps, 2 um at most
+set mesh_pitch 8.0                  ;# um between the straps of one rail
+
 # PINS
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
