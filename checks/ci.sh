@@ -78,8 +78,6 @@ step equivalence make THREADS=4 equivalence
 step test_equivalence make THREADS=4 test-equivalence
 
 # DERIVATIVE AT P = 8
-# Its flow through routing and views, and the checks of the layout; the scan, four-state and equivalence
-# runs of its netlists are left to make signoff, to keep CI near half an hour.
 p8() {
     make CONFIG=fdc_p8 THREADS="$threads" "$@"
 }
@@ -92,6 +90,11 @@ step p8_check_2048 p8 check-2048
 step p8_check_clock_tree p8 check-clock-tree
 step p8_check_slvt p8 check-slvt
 step p8_check_bump_feeds p8 check-bump-feeds
+step p8_scan_sim make CONFIG=fdc_p8 THREADS=4 scan-sim
+step p8_four_state p8 four-state
+step p8_four_state_routed p8 four-state-routed
+step p8_equivalence make CONFIG=fdc_p8 THREADS=4 equivalence
+step p8_unit_mutants env MUTANT_PARTITIONS=8 bash tests/mutants/run.sh
 step p8_planted_faults bash tests/mutants/run_p8.sh
 
 echo "steps that failed:${failures:- none}"

@@ -3,14 +3,15 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../.." && pwd)
-out=$root/build/mutants_own
+partitions=${MUTANT_PARTITIONS:-6}
+out=$root/build/mutants_own/p$partitions
 slots=${MUTANT_JOBS:-4}
 start=$(date +%s)
 
 # Lane 3 exists from P = 4 on, and every mutant shows at P = 6, so the runner
-# keeps to PARTITIONS = 6 to stay short.
+# keeps to one lane count, 6 unless MUTANT_PARTITIONS names another, to stay short.
 # Each bench compiles on one thread, and up to $slots of them run at once.
-export PARTITIONS_LIST=6
+export PARTITIONS_LIST=$partitions
 export JOBS=1
 
 if [ $# -gt 0 ]; then
@@ -122,5 +123,5 @@ for name in "${names[@]}"; do
   fi
 done
 
-echo "${#names[@]} mutants: $caught caught, $survived survived, $errors errors; reference RTL: $reference; PARTITIONS=6; $(( $(date +%s) - start )) s"
+echo "${#names[@]} mutants: $caught caught, $survived survived, $errors errors; reference RTL: $reference; PARTITIONS=$partitions; $(( $(date +%s) - start )) s"
 [ "$survived" -eq 0 ] && [ "$errors" -eq 0 ] && [ "$reference" = pass ]
