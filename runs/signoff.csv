@@ -16,3 +16,21 @@ fdc,setup_slack_ns,0.055437
 fdc,synth_cells,77165
 fdc,timed_endpoints,66938
 fdc,wire_length_um,614775
+fdc_p8,bench_latency_cycles,640
+fdc_p8,bench_output_high_water,78
+fdc_p8,bench_power_window_ns,103937
+fdc_p8,bench_throughput_samples_per_cycle,1
+fdc_p8,bench_window_high_water,121
+fdc_p8,cell_area_um2,15686.3
+fdc_p8,core_area_um2,80932.3
+fdc_p8,die_area_um2,84669.4
+fdc_p8,excepted_endpoints,304
+fdc_p8,exceptions,12
+fdc_p8,hold_slack_ns,0.006337
+fdc_p8,max_delays_ns,10.714
+fdc_p8,period_ns,0.714
+fdc_p8,power_mw,269.977
+fdc_p8,setup_slack_ns,0.05331
+fdc_p8,synth_cells,85316
+fdc_p8,timed_endpoints,73930
+fdc_p8,wire_length_um,770639
