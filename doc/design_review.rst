@@ -103,3 +103,43 @@ Noted without a fault
   banking across pair boundaries, the output buffer peak, the latency, the
   handshake under one-sided resets, the macro counts over P = 2 to 8 and the
   port and pin budgets were worked through and found sound.
+
+Review of the P = 8 derivative
+------------------------------
+
+The plan, RTL and flow were read again for P = 8 once release 1.0 was
+signed off. The RTL carries to P = 8 as it stands: the past-spectra word
+holds X(k-7) in bits 223:192, the kernel read keeps its three select levels,
+the 36-bit bin sum holds eight 33-bit products, and the latency schedule does
+not depend on P. The faults lay in how P reaches verification, in the bench
+cases and in the floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - ``make PARTITIONS=8`` passes P to synthesis alone. The design description, the RTL's default, the bench, the case generator and the CI freshness check stay at 6, so sign-off judges P = 6 RTL against a P = 8 netlist, and the bump-feed and bench-figure targets would overwrite or read the release's files.
+     - High
+     - P is the define ``FDC_PARTITIONS``, set once in the derivative's design description and defaulted to 6 in ``rtl/fdc_partitions.vh``, and read by the RTL, the bench, synthesis and the reference for equivalence. The derivative has its own configuration (``signoff/fdc_p8.toml``), build folder (``build/p8``), cases (``tests/cases/p8``), bump include and pending key. The bench checks the cases' P and the ``PARTITIONS`` register. The release's netlist, DEF and GDS are byte-identical to run 014's.
+     - ``signoff run signoff/fdc_p8.toml --only design,bench,equiv`` on the P = 8 netlist, with "PARTITIONS register reads 8" in all 11 bench logs (run 018); the release rebuild (run 020)
+   * - D2
+     - The P = 8 review case needs about 1,690 kernel lines against the generator's limit of 1,600. The 8,200-cycle workload ends at output sample 409, while lane 7 first affects sample 448, so a fault in lane 7, in bits 223:192 of the past-spectra word or in the fourth first-level adder passes the block bench, and lanes 6 and 7 toggle in 10% and 23% of the power run.
+     - Medium
+     - The workload runs lock + 1,648 + 1,024 (P + 1) cycles at P = 8 (10,871), power is taken from the first output of block P (``FIGURE power_window_ns``), and the line limit is 2,000. All 11 runs take 12.6 s at P = 8. The generator fails a workload on which removing the last lane changes no output.
+     - ``tests/mutants/run_p8.sh``: lane 7's product bit, lane 7's product at zero, bit 206 of the past-spectra word and the fourth first-level adder each fail the block bench at P = 8, and the unchanged RTL passes (in CI)
+   * - D3
+     - ``place_tier`` shares a tier's free width equally among its channels. At P = 8 that leaves 10.1 um between the past-spectra banks, whose pins do not change with P, where run 004 found the mouth at 102% of capacity at 12.9 um. The west edge and the gap between the fields face only macro backs and take the same width.
+     - Medium
+     - Under the derivative's settings each channel is sized by the signal pins that face it, the edge and the gap are left at the halos, and the script stops below 13 um between the banks: 23.1 um at P = 8.
+     - ``make channel-congestion`` on the P = 8 tree: the bank mouths at 70% and 71% of their vertical tracks and no channel row over 81%, against 97% and 98% with equal shares (run 017, ``runs/congestion_p8.png``)
+
+Noted and measured: the last bump row at a 50 um pitch (y = 175 um) lies
+51.8 um below the top of the core on the 230 um die, against 35.9 um at
+P = 6, and the clock trunk grows by about 21 um. The static drop and the clock insertion of the P = 8
+block are in run 018.

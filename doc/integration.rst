@@ -176,6 +176,40 @@ may invert its data. ``fdc_scan.def`` gives the order of every chain, and
 ``fdc_scan.rpt`` which chains invert. Each ``scan_out`` leaves through an AND
 gate with ``scan_mode``, so it is low in functional use.
 
+Derivative at P = 8
+-------------------
+
+The derivative is the same block with eight lanes and 512 taps, built by
+``make CONFIG=fdc_p8`` into ``build/p8/`` and handed off from
+``build/p8/handoff/`` with the same file names and the same set of views as
+above. Its ports, registers, pin sides, clocks, port budgets, resets and
+start-up are those of the release, with these differences:
+
+* The outline is 368.064 by 230.040 um (84,669 um2), 1.6 to 1, with 28 SRAM
+  macros: 16 ``fakeram_256x128``, 4 ``fakeram7_256x256``, 4
+  ``fakeram_256x64`` and two of each register file.
+* ``PARTITIONS`` reads 8, and a whole kernel set is 1 + 8 x 1024 writes.
+* The supply straps on M9 are 2 um wide, each rail's 6 um apart, and M8
+  likewise. The chip's bumps must be at least as dense as the map below, in
+  which the last row lies 51.8 um below the top of the core.
+
+==================  ==========================  ==========================
+Rail                VDD                         VSS
+==================  ==========================  ==========================
+Bump rows           y = 25, 75, 125, 175 um     y = 25, 75, 125, 175 um
+Bumps in a row      x = 25 um, then every 50    x = 50 um, then every 50
+Pad                 16 um, feeding its rail's   16 um, feeding its rail's
+                    M9 straps under it          M9 straps under it
+Bumps and points    28 bumps, 304 points        28 bumps, 288 points
+Worst drop          2.30% (run 019)             2.59% (run 019)
+==================  ==========================  ==========================
+
+The insertion delay of ``clk`` at SS is 350.3 ps over every register and
+macro clock pin (run 019), against 324.6 ps for the release, so a chip that
+places both kinds of block must balance ``clk`` to each on its own. The
+drop figures rest on the macros' Liberty power and the specification's
+macro figures, as for the release.
+
 Not run
 -------
 

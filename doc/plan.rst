@@ -13,7 +13,10 @@ tail response of P x 64 taps. We compute it by uniformly partitioned
 overlap-save convolution: 64-sample blocks, 128-point transforms with two real
 channels packed per complex transform, and P kernel partitions of 64 taps
 multiplied in P lanes and summed per bin. P is the parameter ``PARTITIONS``,
-planned at 6 (384 taps, 4.4 us of tail) and legal from 2 to 8.
+planned at 6 (384 taps, 4.4 us of tail) and legal from 2 to 8. Release 1.0
+is built at P = 6, and a derivative at P = 8 (512 taps, 5.9 us) is built
+from the same RTL under a configuration of its own. The section on the
+derivative gives what changes with P.
 
 What is seen at the ports and registers is in the interface document. This
 document gives the schedule, the arithmetic, the units and memories, the
@@ -27,6 +30,11 @@ The RTL is frozen at commit 1315d39, with the die outline that 62%
 utilization gave at P = 6: 342.576 by 214.110 um, core 336.528 by
 207.630 um. A later RTL change needs a reason from a report, a review
 finding or a failing test, and is recorded in ``runs/`` with that reason.
+The one change since, at commit fd9b5f9, takes the default of
+``PARTITIONS`` from the define ``FDC_PARTITIONS`` (``rtl/fdc_partitions.vh``,
+6 unless a configuration sets it), for review finding D1. The release's
+synthesized netlist, routed DEF and GDS are byte-identical to run 014's
+(run 020).
 
 Data flow
 ---------
@@ -202,8 +210,9 @@ least offset that works, with 33 cycles to spare against the next block.
 Word layouts
 ^^^^^^^^^^^^
 
-* Past spectra. One 256-bit word per channel and slot holds X(k-1) to
-  X(k-8) of the seven previous blocks, X(k-1) in bits 31:0. Even channels
+* Past spectra. One 256-bit word per channel and slot holds eight
+  spectra, X(k-1) in bits 31:0 up to X(k-8) in bits 255:224. Lanes 1 to 7
+  take X(k-1) to X(k-7), and X(k-8) drops out at the write-back. Even channels
   live in banks 0 (pairs 0 to 3) and 1 (pairs 4 to 7), odd channels in banks
   2 and 3, at address {pair[1:0], m}. Because the split alternates channels,
   a bank is read in one cycle and written back in the next. The write-back
@@ -474,3 +483,322 @@ Verification
   every cycle of a transfer, and APB errors.
 * A scan shift simulation through all 16 chains of the routed netlist, and a
   four-state simulation in which no control output is unknown after reset.
+
+Derivative at P = 8
+-------------------
+
+The derivative is the release RTL built with ``FDC_PARTITIONS`` = 8. It has
+eight lanes, 512 taps per channel (5.9 us of tail) and 2P + 12 = 28 macros,
+16 of them kernel macros. Its synthesized netlist holds 16
+``fakeram_256x128``, 4 ``fakeram7_256x256``, 4 ``fakeram_256x64``, 2
+``fakeregfile_128x64`` and 2 ``fakeregfile_64x64``.
+
+In the datapath P reaches only the lane loop and the product bus in
+``fdc.v``, ``LEVELS`` in ``fdc_bin_adder.v`` and its copy ``ADDER_LEVELS``
+in ``fdc_schedule.v``. The control unit uses it for the ``PARTITIONS``
+register and to refuse lane numbers of P or more, of which there are none at
+P = 8.
+
+Cells by unit at the first synthesis
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Trial synthesis at P = 8 (run 016) gave 85,344 cells, 16,752 of them
+registers, in the netlist before scan and layout. The areas include the
+macros of each unit.
+
+=========================  ======  =========  ========
+Unit                       Cells   Registers  Area um2
+=========================  ======  =========  ========
+MAC lane, each of 8        4,119   680        3,371.5
+Bin adder                  2,531   607        403.1
+Forward FFT                17,182  3,709      2,798.0
+Inverse FFT                24,369  5,168      3,869.0
+Past-spectra delay line    1,881   328        11,256.4
+Split                      941     215        407.8
+Merge                      1,077   184        421.3
+Input window               1,089   287        1,536.8
+Output buffer              1,110   272        1,535.7
+Control                    1,030   329        164.0
+Schedule                   368     95         51.9
+Top glue                   798     110        83.4
+Reset synchroniser, each   8       4          1.6
+=========================  ======  =========  ========
+
+Against the requirements' estimate, which counts placed cells:
+
+========================  ================  ==============  ==============
+Part                      Estimate, placed  Synthesized,    Synthesized,
+                                            P = 8           P = 6
+========================  ================  ==============  ==============
+Lanes                     about 58,500      32,952          24,536
+Forward FFT                                 17,182          17,351
+Inverse FFT                                 24,369          24,817
+Both FFTs                 32,000            41,551          42,168
+Rest, bin adder included  8,000             10,841          10,485
+Total                     about 98,500      85,344          77,189
+========================  ================  ==============  ==============
+
+A lane came out at about 4,100 cells against an estimate near 7,300 (44,000
+for six lanes). Each of the eight lanes has 4,119 cells, and the six lanes
+at P = 6 had 4,081 to 4,096. We therefore plan a lane at 4,100
+synthesized cells. Its 680 registers are those of ``fdc_mac_lane.v``: 264 in
+the first product stage, 132 in the second, 66 in the final adders, 72 Booth
+digits, 32 kernel bits, 36 select and spectrum bits and 78 in the loader.
+
+The estimate counts placed cells, which add the clock tree, hold buffers and
+scan gates. At P = 6 they added about 16% (77,165 cells synthesized in the
+sign-off flow, 89,468 placed). The same growth takes 85,344 cells to about
+99,000 placed, 0.5% over the estimate. The lanes' shortfall against their
+share is spent in the FFTs and the rest, as at P = 6.
+
+From P = 6 to P = 8 the count grew by 8,155 cells. The two added lanes
+account for 8,238. The bin adder grew by 121 cells and 68 registers, which
+is one more 34-bit sum at level 1 in each of its two trees. The delay line
+grew by 196 cells and 64 registers, the output bits 255:192 that lanes 6 and
+7 now take and that synthesis drops at P = 6. The rest of the count came out
+400 cells smaller, with the FFTs, whose RTL does not depend on P, 617 smaller.
+
+Bin adder at P = 8
+^^^^^^^^^^^^^^^^^^
+
+A lane delivers its product as two 33-bit parts, real and imaginary. The bin
+adder sums each part in its own tree of registered levels, level l
+registering 33 + l bits, sign-extended to 36 between levels. ``LEVELS`` is 3
+for P from 5 to 8, so P = 6 and P = 8 have the same depth and only the
+number of sums per level differs.
+
+==========  ====  =================  ======
+Level       Bits  P = 6              P = 8
+==========  ====  =================  ======
+Products    33    6                  8
+1           34    3 sums             4 sums
+2           35    1 sum and 1 pass   2 sums
+3           36    1 sum              1 sum
+Scaling     24    1                  1
+==========  ====  =================  ======
+
+Level l adds at most 2^l products, which need 33 + l bits, the width of the
+level. Eight full-scale 33-bit products sum to between -2^35 and 2^35 - 8,
+which the 36 bits of level 3 hold, so the tree cannot overflow at P = 8.
+Products of 16-bit operands stay well inside this. The real part lies within
+plus or minus 2^31 - 2^15, the imaginary part between -(2^31 - 2^16) and 2^31
+(all four operands at -2^15), and slot 0 within plus or minus 2^30, so the
+sum of eight lanes never exceeds 2^34 in magnitude.
+
+The scaling stage adds 2^7 in 36 bits, takes bits 31:8 when bits 35:31
+agree, and otherwise saturates to 0x7FFFFF or 0x800000 by bit 35. The
+rounding add would wrap only for a total above 2^35 - 129, which 16-bit
+products cannot reach. The bin sum therefore saturates exactly when
+(s + 2^7) >> 8 leaves the 24-bit range, for s of at least 2^31 - 2^7 or below
+-2^31 - 2^7, as ``bin_sum`` of the model does. A short script compared the
+RTL's widths, rounding and saturation with ``bin_sum`` for random and
+extreme products at every P from 2 to 8 and found no difference.
+
+The products leave a lane 5 cycles after its input (``LATENCY`` of
+``fdc_mac_lane``, repeated as ``LANE_LATENCY`` in ``fdc.v``). Each level
+takes one cycle and the scaling one more, so the sum follows the lanes'
+input by 5 + 3 + 1 = 9 cycles at both P = 6 and P = 8. The schedule computes
+``ADDER_LEVELS`` with the same expression as ``LEVELS`` and counts
+``ADDER_LATENCY`` = 5 + 3 + 1 = 9, so its ``FRONT_LATENCY`` stays 195 and
+``SWAP_PENDING`` still clears at frame cycle (899 + 195) mod 1024 = 70. The
+two copies agree at every P from 2 to 8.
+
+Latency at P = 8
+^^^^^^^^^^^^^^^^
+
+Pair j's block b starts its window read in cycle t_s = 1024b + 128j + 900.
+Only the lanes and the bin adder could change with P, and neither does
+between P = 6 and P = 8, so L is again 404 cycles:
+
+=========================  ======  ==================
+Step                       Cycles  First output cycle
+=========================  ======  ==================
+Input window read          2       t_s + 2
+Forward FFT                144     t_s + 146
+Split                      37      t_s + 183
+Past-spectra delay line    2       t_s + 185
+Lanes                      5       t_s + 190
+Bin adder, 3 levels        4       t_s + 194
+Merge                      66      t_s + 260
+Inverse FFT                144     t_s + 404
+L                          404
+=========================  ======  ==================
+
+=========  ======  ===============  ===
+P          LEVELS  Lanes and adder  L
+=========  ======  ===============  ===
+2          1       7                402
+3 and 4    2       8                403
+5 to 8     3       9                404
+=========  ======  ===============  ===
+
+The inverse transform gives position 64, the first kept output, in cycle
+t_s + 468 and position 65 in t_s + 469, which completes the first output
+word. Words are written in odd frame cycles only, and t_s is even, so the
+word is written in cycle t_s + 471 = t_s + L + 67.
+
+The drain runs from the frame counter alone (``drain_due`` at tick 1645 and
+``drain_next`` = tick + 403 in ``fdc_schedule.v``), and no term of it
+depends on P. Channel c's sample m leaves in cycle 1648 + 16m + c, and its
+read is issued two cycles earlier. The block's last input sample,
+8j + 64b + 63, is at the port in cycle 16(8j + 64b + 63) + c, and its first
+correction sample, 8j + 64b, leaves in cycle 1648 + 16(8j + 64b) + c. The
+latency is exactly 640 cycles for every channel and block at P = 8.
+
+The first kept sample of channel 2j is read in cycle t_s + 746 + 2j, so
+274 cycles are left after its write for pair 0 and 274 + 2j for pair j. L
+may grow to 678 before the 640 cycles are at risk, a margin of 274 cycles,
+the same as at P = 6. Because L and the drain are unchanged, the output
+buffer's peak stays at 78 of 128 places. The input window has no P in it,
+and its peak stays at 121.
+
+Past spectra at P = 8
+^^^^^^^^^^^^^^^^^^^^^
+
+Lane p takes ``history_spectra[32*p +: 32]`` in ``fdc.v``, which at P = 8
+covers all 256 output bits of the delay line. The output register loads
+``{history[223:0], stage_spectrum}``. Lane 0 therefore takes the current
+spectrum X(k), registered once from the split and never stored, and lane p
+from 1 to 7 takes bits 32p - 1 to 32p - 32 of the word read from the bank.
+
+The write-back stores ``{bank_read[223:0], stage_spectrum}`` at the address
+that was read. Each block shifts the word up by one spectrum and inserts
+X(k) at the bottom, so block k finds the word as follows:
+
+===============  ========  ====
+Word bits        Spectrum  Lane
+===============  ========  ====
+none (register)  X(k)      0
+31:0             X(k-1)    1
+63:32            X(k-2)    2
+95:64            X(k-3)    3
+127:96           X(k-4)    4
+159:128          X(k-5)    5
+191:160          X(k-6)    6
+223:192          X(k-7)    7
+255:224          X(k-8)    none
+===============  ========  ====
+
+Bits 255:224 are read but reach no lane, and the write-back drops them. The
+word thus holds the seven past blocks that lanes 1 to 7 need, with one field
+to spare. After a clear sweep every field is zero, which stands for the
+blocks before the lock.
+
+A bank has 256 words, one for each place m (0 to 63) of four pairs at
+address {pair[1:0], m}, and the bank number is {odd, pair[2]}. The four
+banks hold both channels of all eight pairs. In the cycles below, counted
+from the split's first output of pair j's block, A is the address
+{j[1:0], m}, E = j[2] is the even channel's bank and O = 2 + j[2] the odd
+channel's.
+
+======  ============  ===========  ===================  ============
+Cycle   Split output  Read         Write-back           Lanes' input
+======  ============  ===========  ===================  ============
+2m      even, m       E at A       O at A - 1, odd      even, m - 1
+2m + 1  odd, m        O at A       E at A, even         odd, m - 1
+2m + 2  even, m + 1   E at A + 1   O at A, odd          even, m
+2m + 3  odd, m + 1    O at A + 1   E at A + 1, even     odd, m
+======  ============  ===========  ===================  ============
+
+Bank E is read in even cycles and written in odd ones, and bank O the other
+way round, so no single-port bank is asked for a read and a write in the
+same cycle. The word read in cycle 2m is on the macro's output in cycle
+2m + 1, where the write-back data and the output register both take it,
+before the write at the end of that cycle can change the output.
+
+The split's odd flag is bit 0 of its step count, 0 to 127, and the blocks
+follow each other without a gap, so the alternation holds across blocks.
+In the first cycle of pair j + 1's block the read goes to an even bank and
+the write-back of pair j's last odd value to an odd bank. The same address
+is next read for pair j's following block, 1023 cycles after its write. A
+sweep takes all four banks, and it runs only while the pipeline is empty,
+after a reset or a flush.
+
+``fdc_spectra_delay.v`` has no parameter, so the banks, addresses and timing
+are the same at every P. At P = 6 lanes 6 and 7 are absent, and synthesis
+drops the 64 output bits they would take (264 against 328 registers).
+
+Kernel read at P = 8
+^^^^^^^^^^^^^^^^^^^^
+
+Each lane has its own two 256x128 kernel macros (``u_set_a`` and
+``u_set_b``), 16 at P = 8. In the cycle in which a spectrum reaches the lane,
+the macro of the block's set (``in_tag[4]``) is read at {pair, m[5:1]}, and
+the channel, the place bit m[0] and the set are registered. In the next
+cycle the macro output passes three levels of 2-to-1 select into
+``kernel_real`` and ``kernel_imag``:
+
+* channel, by ``select_odd``
+* place 2q or 2q + 1 in the word, by ``select_upper``
+* set A or B, by ``select_set``
+
+The select bits come straight from registers, and no register lies between
+the macro and the multiplier register.
+
+``fdc_mac_lane`` has no ``PARTITIONS`` parameter. Its ``LANE`` parameter
+appears only in its declaration and a port comment, and ``fdc.v`` builds
+every lane from the same module with only ``LANE`` changed. The kernel path
+is thus the same logic in every lane and at every P, and at P = 8 it is
+still a macro access and three select levels into the multiplier register.
+
+Floorplan at P = 8
+^^^^^^^^^^^^^^^^^^
+
+The floorplan script derives the outline, the tiers and the channels from
+the synthesized netlist, so the derivative uses the release's script with one
+setting of its own (``flow/fdc_p8.tcl``). The outline comes from 62% of the
+cell and macro area of the netlist before scan:
+
+* Cells 12,719 um2 and macros 37,483 um2 make 50,202 um2, so the core needs
+  80,971 um2.
+* With margins of 3.024 um (14 sites) and 3.240 um (12 rows) to the die, the
+  die height h solves (1.6 h - 6.048)(h - 6.480) = 80,971 um2. Rounded to
+  whole rows and sites the core is 362.016 by 223.560 um (80,932 um2) and
+  the die 368.064 by 230.040 um (84,669 um2), 1.600 to 1 (run 017).
+
+The outline joins the derivative's configuration as a die-area goal of at
+most 84,670 um2 with its first full pass (run 018). The tiers keep their
+84 um macros and 2 um halos, so the band between them is 223.56 - 2 x 86 =
+51.56 um, against 35.6 um at P = 6.
+
+=========  ================================================  ===================================================
+Tier       West field                                        East field
+=========  ================================================  ===================================================
+North      Input window pair, forward FFT delay and split    Lanes 0 and 1, even past-spectra banks, lanes 2 and 3
+Middle     APB pins, control and schedule                    Multiplier pipelines, bin adder, past-spectra select
+South      Output buffer pair, inverse FFT delay and merge   Lanes 4 and 5, odd past-spectra banks, lanes 6 and 7
+=========  ================================================  ===================================================
+
+Each tier's macros take 250.42 um of its 362.02 um: 33.44 um of input
+window or output buffer macros, 16.72 um of register files, four lane tiles
+of 33.44 um and the bank pair of 66.50 um. Five pairs stand back to back at
+4 um, the west edge keeps its 2 um halo and the gap between the fields the
+4 um of two halos, since both face only macro backs. The remaining 85.60 um
+is shared among the seven channels that face pins, in proportion to the
+signal pins on their two sides:
+
+==============================  ===========  ========  ===================
+Channel                         Signal pins  Width     Global route, mouth
+==============================  ===========  ========  ===================
+Input window, output buffer     278          6.14 um   62%, 49%
+Register files                  418          9.23 um   48%, 54%
+Each lane                       534          11.79 um  32% to 62%
+Past-spectra banks              1,046        23.09 um  70%, 71%
+==============================  ===========  ========  ===================
+
+The banks' pins do not change with P (two 224-bit reads and two 256-bit
+write-backs), and at P = 6 their 12.9 um channel was the most used place of
+the block (78% at the mouth, 86% at its worst row). Shared equally at P = 8
+the channels would be 10.2 um, and the bank channels reached 97% and 98% at
+their worst rows in global routing (run 017). The script stops if a bank
+channel comes out under 13 um.
+
+Clock at P = 8
+^^^^^^^^^^^^^^
+
+The trunk runs from the southwest corner up the west edge on M7 and east on
+M6 to the tap at the die's centre (184.0, 115.0 um), about 289 um against
+268 um at P = 6. The tree below the tap reaches 16,699 sinks, 32 of them on
+macros. On the routed block the project's check reads 350.3 ps of insertion
+and 49.1 ps of skew at SS over every sink (limits 380 and 60 ps), and
+sign-off reads 337.8 ps and 49.2 ps over the registers (run 018).
