@@ -95,7 +95,7 @@ step p8_four_state p8 four-state
 step p8_four_state_routed p8 four-state-routed
 step p8_equivalence make CONFIG=fdc_p8 THREADS=4 equivalence
 step p8_unit_mutants env MUTANT_PARTITIONS=8 bash tests/mutants/run.sh
-step p8_planted_faults bash tests/mutants/run_p8.sh
+step p8_planted_faults env MUTANT_PARTITIONS=8 bash tests/mutants/run.sh tests/mutants/p8/*.patch
 
 echo "steps that failed:${failures:- none}"
 echo "$passed passed, $failed failed"

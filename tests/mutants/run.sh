@@ -8,7 +8,7 @@ out=$root/build/mutants_own/p$partitions
 slots=${MUTANT_JOBS:-4}
 start=$(date +%s)
 
-# Lane 3 exists from P = 4 on, and every mutant shows at P = 6, so the runner
+# Lane 3 exists from P = 4 on, and every unit-bench mutant shows at P = 6, so the runner
 # keeps to one lane count, 6 unless MUTANT_PARTITIONS names another, to stay short.
 # Each bench compiles on one thread, and up to $slots of them run at once.
 export PARTITIONS_LIST=$partitions
@@ -24,6 +24,25 @@ field() {
   sed -n "s/^$2: //p" "$1" | head -n 1
 }
 
+# A unit bench by name, or a run of the block bench as block/RUN
+bench_of() {
+  local unit
+  unit=$(field "$1" Bench)
+  if [ "$unit" = block ]; then
+    echo "block/$(field "$1" Run)"
+  else
+    echo "$unit"
+  fi
+}
+
+known_bench() {
+  case $1 in
+    block/?*) return 0 ;;
+    block/) return 1 ;;
+  esac
+  [ -n "$1" ] && [ -f "$root/tests/unit/$1/run.sh" ]
+}
+
 # PATCHED COPIES
 names=()
 declare -A bench expect problem
@@ -32,7 +51,7 @@ benches_used=" "
 for file in "${patches[@]}"; do
   name=$(basename "$file" .patch)
   names+=("$name")
-  bench[$name]=$(field "$file" Bench)
+  bench[$name]=$(bench_of "$file")
   expect[$name]=$(field "$file" Expect)
   problem[$name]=""
   work=$out/$name
@@ -41,7 +60,7 @@ for file in "${patches[@]}"; do
 
   if ! head -n 1 "$file" | grep -q '^Deliberate test mutant'; then
     problem[$name]="not marked as a deliberate test mutant"
-  elif [ ! -f "$root/tests/unit/${bench[$name]}/run.sh" ] || [ -z "${expect[$name]}" ]; then
+  elif ! known_bench "${bench[$name]}" || [ -z "${expect[$name]}" ]; then
     problem[$name]="no bench or no expected message in its header"
   else
     case $benches_used in *" ${bench[$name]} "*) ;; *) benches_used="$benches_used${bench[$name]} " ;; esac
@@ -59,10 +78,25 @@ rm -rf "$out/reference/rtl"
 cp -r "$root/rtl" "$out/reference/rtl"
 
 # BENCH RUNS
+# The block bench is built without optimization: a build takes seconds that way against minutes,
+# which outweighs the slower run.
+run_block() {
+  local work=$1 test=$2
+  verilator --binary --timing -j 1 -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O0 \
+      --timescale 1ns/1fs --top-module fdc_tb -Mdir "$work/block_$test" -o fdc_tb \
+      -I"$work/rtl" -DFDC_PARTITIONS=$partitions \
+      "$work"/rtl/*.v "$root"/tb/models/*.v "$root"/tb/fdc_tb.sv || return
+  (cd "$root" && "$work/block_$test/fdc_tb" +verilator+quiet +test="$test")
+}
+
 run_bench() {
-  rm -f "$1/$2.status"
-  RTL_DIR=$1/rtl BUILD_DIR=$1/$2 bash "$root/tests/unit/$2/run.sh" > "$1/$2.log" 2>&1
-  echo $? > "$1/$2.status"
+  local log=$1/${2//\//_}
+  rm -f "$log.status"
+  case $2 in
+    block/*) run_block "$1" "${2#block/}" > "$log.log" 2>&1 ;;
+    *) RTL_DIR=$1/rtl BUILD_DIR=$1/$2 bash "$root/tests/unit/$2/run.sh" > "$log.log" 2>&1 ;;
+  esac
+  echo $? > "$log.status"
 }
 
 queue() {
@@ -72,8 +106,8 @@ queue() {
   run_bench "$1" "$2" &
 }
 
-for unit in $benches_used; do
-  queue "$out/reference" "$unit"
+for used in $benches_used; do
+  queue "$out/reference" "$used"
 done
 for name in "${names[@]}"; do
   [ -z "${problem[$name]}" ] && queue "$out/$name" "${bench[$name]}"
@@ -81,45 +115,54 @@ done
 wait
 
 # VERDICTS
+# A unit bench passes with "N passed, 0 failed", the block bench with BENCH PASS as its last line.
+passed() {
+  local log=$1.log
+  [ "$(cat "$1.status" 2>/dev/null)" = 0 ] || return 1
+  case $2 in
+    block/*) [ "$(tail -n 1 "$log")" = "BENCH PASS" ] ;;
+    *) grep -qE '^[0-9]+ passed, 0 failed$' "$log" ;;
+  esac
+}
+
 caught=0
 survived=0
 errors=0
 reference=pass
 [ -z "${benches_used// /}" ] && reference="not run"
 
-for unit in $benches_used; do
-  log=$out/reference/$unit.log
-  status=$(cat "$out/reference/$unit.status" 2>/dev/null || echo none)
-  result=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" 2>/dev/null | tail -n 1)
-  if [ "$status" = 0 ] && [ -n "$result" ] && [ "${result##* passed, }" = "0 failed" ]; then
-    printf '%-26s %-9s pass, %s\n' reference "$unit" "$result"
+for used in $benches_used; do
+  log=$out/reference/${used//\//_}
+  if passed "$log" "$used"; then
+    printf '%-26s %-14s pass\n' reference "$used"
   else
     reference=FAIL
-    printf '%-26s %-9s FAIL (exit %s), see %s\n' reference "$unit" "$status" "$log"
-    grep -E '^FAIL' "$log" | head -n 5 | sed 's/^/    /'
+    printf '%-26s %-14s FAIL (exit %s), see %s\n' reference "$used" "$(cat "$log.status" 2>/dev/null)" "$log.log"
+    grep -E '^(BENCH )?FAIL|^%Error' "$log.log" | head -n 5 | sed 's/^/    /'
   fi
 done
 
 for name in "${names[@]}"; do
-  log=$out/$name/${bench[$name]}.log
+  used=${bench[$name]}
   if [ -n "${problem[$name]}" ]; then
     errors=$((errors + 1))
-    printf '%-26s %-9s ERROR, %s\n' "$name" "${bench[$name]:-?}" "${problem[$name]}"
+    printf '%-26s %-14s ERROR, %s\n' "$name" "${used:-?}" "${problem[$name]}"
     continue
   fi
-  status=$(cat "$out/$name/${bench[$name]}.status" 2>/dev/null || echo none)
-  message=$(grep -E "^${expect[$name]}" "$log" | head -n 1)
-  if [ "$status" = 0 ]; then
+  log=$out/$name/${used//\//_}
+  status=$(cat "$log.status" 2>/dev/null || echo none)
+  message=$(grep -E "^${expect[$name]}" "$log.log" | head -n 1)
+  if passed "$log" "$used"; then
     survived=$((survived + 1))
-    printf '%-26s %-9s SURVIVED, the bench passes\n' "$name" "${bench[$name]}"
+    printf '%-26s %-14s SURVIVED, the bench passes\n' "$name" "$used"
   elif [ -n "$message" ]; then
     caught=$((caught + 1))
-    printf '%-26s %-9s caught: %s\n' "$name" "${bench[$name]}" "$message"
+    printf '%-26s %-14s caught: %s\n' "$name" "$used" "$message"
   else
     errors=$((errors + 1))
-    printf '%-26s %-9s ERROR, the bench failed (exit %s) without the expected message, see %s\n' \
-      "$name" "${bench[$name]}" "$status" "$log"
-    tail -n 5 "$log" | sed 's/^/    /'
+    printf '%-26s %-14s ERROR, the bench failed (exit %s) without the expected message, see %s\n' \
+      "$name" "$used" "$status" "$log.log"
+    tail -n 5 "$log.log" | sed 's/^/    /'
   fi
 done
 
