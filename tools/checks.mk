@@ -15,6 +15,7 @@ run_hint_synthesis = $(SYNTHESIS) tools/eqcheck_synth.tcl $(1) $(DESIGN) $(KIT_D
 	constraints/fdc_func.sdc > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 # $(call write_reference,REFERENCE,LIBERTY,LOG)
 write_reference = $(SYNTHESIS) ref --top fdc $(addprefix --lib ,$(2)) -o $(1) --findings $(basename $(1)).findings \
-	--remove-port scan_out --threads $(THREADS) $(RTL_FILES) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	--remove-port scan_out --threads $(THREADS) $(addprefix -D ,$(DEFINES)) $(RTL_FILES) > $(3) 2>&1 \
+	|| { tail -20 $(3); exit 1; }
 # $(call run_equivalence,WORK_DIR,CANDIDATE_NAME,equal|different,LIBERTY)
 run_equivalence = tools/eqcheck_run.sh $(1) $(2) $(3) $(EQUIVALENCE_BUDGET) $(THREADS) $(4)
