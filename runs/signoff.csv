@@ -1,6 +1,7 @@
 name,figure,value
 fdc,bench_latency_cycles,640
 fdc,bench_output_high_water,78
+fdc,bench_power_window_ns,96174.6
 fdc,bench_throughput_samples_per_cycle,1
 fdc,bench_window_high_water,121
 fdc,cell_area_um2,13667.2
