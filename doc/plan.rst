@@ -547,9 +547,11 @@ digits, 32 kernel bits, 36 select and spectrum bits and 78 in the loader.
 
 The estimate counts placed cells, which add the clock tree, hold buffers and
 scan gates. At P = 6 they added about 16% (77,165 cells synthesized in the
-sign-off flow, 89,468 placed). The same growth takes 85,344 cells to about
-99,000 placed, 0.5% over the estimate. The lanes' shortfall against their
-share is spent in the FFTs and the rest, as at P = 6.
+sign-off flow, 89,468 placed). At P = 8 they added 22%, from 85,316 to
+104,367 placed cells (run 019), 6% over the estimate. Most of the difference
+is buffering: by instance name the layout holds 8,948 hold buffers against
+7,562 at P = 6, and 3,631 repair buffers against 2,960. The lanes' shortfall
+against their share is spent in the FFTs and the rest, as at P = 6.
 
 From P = 6 to P = 8 the count grew by 8,155 cells. The two added lanes
 account for 8,238. The bin adder grew by 121 cells and 68 registers, which
@@ -740,6 +742,9 @@ appears only in its declaration and a port comment, and ``fdc.v`` builds
 every lane from the same module with only ``LANE`` changed. The kernel path
 is thus the same logic in every lane and at every P, and at P = 8 it is
 still a macro access and three select levels into the multiplier register.
+After placement at P = 8 the kernel read has at least 175.7 ps of slack at
+SS, in lane 4, and the eight lanes read 175.7 to 292.3 ps
+(``make kernel-read``, run 017).
 
 Floorplan at P = 8
 ^^^^^^^^^^^^^^^^^^
@@ -757,7 +762,8 @@ cell and macro area of the netlist before scan:
   the die 368.064 by 230.040 um (84,669 um2), 1.600 to 1 (run 017).
 
 The outline joins the derivative's configuration as a die-area goal of at
-most 84,670 um2 with its first full pass (run 018). The tiers keep their
+most 84,670 um2 with its first full pass (run 018). The locked limits of
+P = 8 do not hold it yet. The tiers keep their
 84 um macros and 2 um halos, so the band between them is 223.56 - 2 x 86 =
 51.56 um, against 35.6 um at P = 6.
 
@@ -793,12 +799,30 @@ the channels would be 10.2 um, and the bank channels reached 97% and 98% at
 their worst rows in global routing (run 017). The script stops if a bank
 channel comes out under 13 um.
 
+Power grid at P = 8
+^^^^^^^^^^^^^^^^^^^
+
+The core is 16 um taller than at P = 6, and the chip's bump rows keep their
+50 um pitch from y = 25 um, so the last row (y = 175 um) lies 51.8 um below
+the top of the core, against 35.9 um. On the release's mesh, straps of
+1.6 um at 8 um for each rail, the derivative dropped 3.12% on VDD and 3.44%
+on VSS, at the forward FFT's delay line in the northwest corner, and at most
+1.6% elsewhere (run 018). The derivative's settings therefore give each rail
+a third of M8 and M9: straps of 2 um, the layers' greatest width, at a 6 um
+pitch, which leaves the 1 um that wide metal needs to the other rail. M8
+and M9 carry no signals. The drop is then 2.30% on VDD and 2.59% on VSS
+(run 019), at 270 mW for the workload's window after block 8, of which the
+28 macros take 84 mW at the specification's figures. The bump include has
+304 feed points on VDD and 288 on VSS.
+
 Clock at P = 8
 ^^^^^^^^^^^^^^
 
 The trunk runs from the southwest corner up the west edge on M7 and east on
 M6 to the tap at the die's centre (184.0, 115.0 um), about 289 um against
 268 um at P = 6. The tree below the tap reaches 16,699 sinks, 32 of them on
-macros. On the routed block the project's check reads 350.3 ps of insertion
-and 49.1 ps of skew at SS over every sink (limits 380 and 60 ps), and
-sign-off reads 337.8 ps and 49.2 ps over the registers (run 018).
+macros. On the routed block with the final grid the project's check reads
+368.3 ps of insertion and 48.1 ps of skew at SS over every sink (limits 380
+and 60 ps), and sign-off reads 352.5 ps and 46.4 ps over the registers
+(run 019). The first pass, whose placement differed, read 350.3 ps (run
+018), so the tree of the taller die keeps about 12 to 30 ps of the 380 ps.

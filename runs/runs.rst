@@ -28,7 +28,13 @@ Run  Stage reached    WNS SS     TNS       Hold FF       Overflow  DRC  Area um2
 013  sign-off, whole  +55.4 ps   0         +7.6 ps       0         0    45,824     e15a8f4
 014  sign-off, clean  +55.4 ps   0         +7.6 ps       0         0    45,824     10eac9c
 015  release          +55.4 ps   0         +7.6 ps                 0               10eac9c
+016  synthesis, P 8   -269.8 ps  -588 ns                                49,502     fd9b5f9
+017  placement, P 8   -16.4 ps   -0.1 ns   +7.3 ps (SS)                 52,204     fd9b5f9
+018  sign-off, P 8    +41.1 ps   0         +10.2 ps      0         0    53,642     081df1f
+019  sign-off, P 8    +53.3 ps   0         +6.3 ps       0         0    53,472     e705f0d
 ===  ===============  =========  ========  ============  ========  ===  =========  ===========
 
 Run 004's hold is that of ``func``; the flow's own view, with ``scan_en``
-free, read +1.3 ps.
+free, read +1.3 ps. Runs 016 to 019 are the derivative at P = 8, whose RTL is
+the release's with the lane count set by a define; run 018 failed on the
+static drop, which run 019's grid mends.
