@@ -132,7 +132,7 @@ cases and in the floorplan.
      - The P = 8 review case needs about 1,690 kernel lines against the generator's limit of 1,600. The 8,200-cycle workload ends at output sample 409, while lane 7 first affects sample 448, so a fault in lane 7, in bits 223:192 of the past-spectra word or in the fourth first-level adder passes the block bench, and lanes 6 and 7 toggle in 10% and 23% of the power run.
      - Medium
      - The workload runs lock + 1,648 + 1,024 (P + 1) cycles at P = 8 (10,871), power is taken from the first output of block P (``FIGURE power_window_ns``), and the line limit is 2,000. All 11 runs take 12.6 s at P = 8. The generator fails a workload on which removing the last lane changes no output.
-     - ``tests/mutants/run_p8.sh``: lane 7's product bit, lane 7's product at zero, bit 206 of the past-spectra word and the fourth first-level adder each fail the block bench at P = 8, and the unchanged RTL passes (in CI)
+     - ``MUTANT_PARTITIONS=8 tests/mutants/run.sh tests/mutants/p8/*.patch``: lane 7's product bit, lane 7's product at zero, bit 206 of the past-spectra word and the fourth first-level adder each fail the block bench at P = 8, and the unchanged RTL passes (in CI)
    * - D3
      - ``place_tier`` shares a tier's free width equally among its channels. At P = 8 that leaves 10.1 um between the past-spectra banks, whose pins do not change with P, where run 004 found the mouth at 102% of capacity at 12.9 um. The west edge and the gap between the fields face only macro backs and take the same width.
      - Medium
