@@ -7,7 +7,7 @@ import numpy as np
 import fdc_model as model
 import gen_cases
 
-PARTITIONS = gen_cases.PARTITIONS
+PARTITIONS = gen_cases.RELEASE_PARTITIONS
 CHANNELS = model.CHANNELS
 FULL_SCALE = gen_cases.FULL_SCALE
 
@@ -21,7 +21,7 @@ RMS_LIMIT = 8.0
 # FLOAT REFERENCE
 
 def channel_taps(kernels, channel):
-    lanes = [kernels[p][channel] for p in range(PARTITIONS)]
+    lanes = [kernels[p][channel] for p in range(len(kernels))]
     return model.represented_taps(lanes)[:, :model.BLOCK].reshape(-1)
 
 
@@ -77,7 +77,7 @@ def tail_set(seed, strength=1.0):
     rng = np.random.default_rng(seed)
     taps = []
     for _ in range(CHANNELS):
-        channel = gen_cases.tail_taps(rng)
+        channel = gen_cases.tail_taps(rng, PARTITIONS)
         n = np.arange(len(channel))
         channel += strength * rng.choice([-1, 1]) * rng.uniform(2e-4, 8e-4) * np.exp(-n / rng.uniform(100, 400))
         taps.append(channel)
@@ -134,7 +134,7 @@ def check_slot_zero_gains():
     samples = [np.zeros(900, dtype=int) for _ in range(CHANNELS)]
     samples[0][:] = 1000
     taps = [None] * CHANNELS
-    taps[0] = gen_cases.two_tap_taps(rng, 0.77, 0.49)
+    taps[0] = gen_cases.two_tap_taps(rng, 0.77, 0.49, PARTITIONS)
     kernels = (model.kernel_set(taps, PARTITIONS), model.zero_set(PARTITIONS))
     result, measured = run_stream(samples, kernels)
     settled = np.array(result.corrections[0][0][PARTITIONS * model.BLOCK + model.BLOCK:])
@@ -232,8 +232,8 @@ def check_sync():
     return passed and counts == (wrong, empty, 0), f"counts {counts}, {text}"
 
 
-def check_case(build):
-    case = build()
+def check_case(build, partitions):
+    case = build(partitions)
     result = case.run()
     locks = []
     for (lock, end), samples in zip(result.locks, result.samples):
@@ -252,7 +252,8 @@ CHECKS = [
     ("kernel swap", check_swap),
     ("re-lock after slip", check_relock),
     ("sync errors and empty cycles", check_sync),
-] + [(f"case {build.__name__}", lambda build=build: check_case(build)) for build in gen_cases.CASES]
+] + [(f"case {build.__name__}, P = {partitions}", lambda build=build, partitions=partitions: check_case(build, partitions))
+      for partitions in (PARTITIONS, 8) for build in gen_cases.CASES]
 
 
 def main():
