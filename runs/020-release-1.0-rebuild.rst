@@ -55,7 +55,7 @@ beside run 022):
    check-clock-tree: PASS SS insertion 324.6 ps (limit 380), skew 41.9 ps (limit 60), mean 300.6 ps over 15201 sinks, 28 on macros
    check-slvt: PASS 4.0 % SLVT, 3552 of 89468 cells (limit 35 %), 10006 fill and tap cells left out
    bump feeds: PASS, signoff/fdc_bumps.toml equals the points of build/flow/final.def
-   eqcheck last: exit 0 after 20 s: Verdict: EQUIVALENT (exit 0)
+   equivalence, routed netlist against the RTL: EQUIVALENT after 20 s
 
 Setup (+55.4 ps), hold (+7.6 ps), 77,165 synthesized cells and the die
 (73,349 um2) equal run 014's, and the bench reads throughput 1, latency 640

@@ -27,7 +27,7 @@ Every own check passed and make ended with status 0:
    chains: 16 chains, 16748 flops, lengths 83 to 1111, order as stitched
    16 passed, 0 failed
    four-state: PASS
-   eqcheck last: exit 0 after 20 s: Verdict: EQUIVALENT (exit 0)
+   equivalence, routed netlist against the RTL: EQUIVALENT after 20 s
 
 The synthesized netlist, routed DEF, GDS, hand-off netlist and LEF are
 byte-identical to those of runs 019 and 021 (synthesized netlist
