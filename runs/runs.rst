@@ -35,10 +35,12 @@ Run  Stage reached    WNS SS     TNS       Hold FF       Overflow  DRC  Area um2
 020  sign-off, P 6    +55.4 ps   0         +7.6 ps       0         0    45,824     ba26540
 021  sign-off, P 8    +53.3 ps   0         +6.3 ps       0         0    53,472     2763b51
 022  sign-off, P 8    +53.3 ps   0         +6.3 ps       0         0    53,472     d5f8426
+023  release, P 8     +53.3 ps   0         +6.3 ps                 0               d5f8426
 ===  ===============  =========  ========  ============  ========  ===  =========  ===========
 
 Run 004's hold is that of ``func``; the flow's own view, with ``scan_en``
 free, read +1.3 ps. Runs 016 to 019 are the derivative at P = 8, whose RTL is
 the release's with the lane count set by a define; run 018 failed on the
 static drop, which run 019's grid mends. Run 020 rebuilds release 1.0 at the
-head, and runs 021 and 022 are the derivative from clean checkouts.
+head, runs 021 and 022 are the derivative from clean checkouts, and run
+023 is its release run.
