@@ -43,4 +43,6 @@ free, read +1.3 ps. Runs 016 to 019 are the derivative at P = 8, whose RTL is
 the release's with the lane count set by a define; run 018 failed on the
 static drop, which run 019's grid mends. Run 020 rebuilds release 1.0 at the
 head, runs 021 and 022 are the derivative from clean checkouts, and run
-023 is its release run.
+023 is its release run. Run 017's record also holds a scratch placement with equal
+channel shares, and run 018's the two grid tries that failed (a strap too
+wide for M8, and 290 spacing markers), with their figures.
