@@ -59,3 +59,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 640
+
+# Outline of the first full pass: 368.064 x 230.040 um, 1.6:1, at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 84670

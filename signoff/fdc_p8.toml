@@ -98,8 +98,3 @@ max = 0.380
 [[goal]]
 figure = "clock_skew_ns"
 max = 0.060
-
-# Outline of the first full pass: 368.064 x 230.040 um, 1.6:1, at 62% starting utilization
-[[goal]]
-figure = "die_area_um2"
-max = 84670
