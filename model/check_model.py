@@ -253,7 +253,7 @@ CHECKS = [
     ("re-lock after slip", check_relock),
     ("sync errors and empty cycles", check_sync),
 ] + [(f"case {build.__name__}, P = {partitions}", lambda build=build, partitions=partitions: check_case(build, partitions))
-      for partitions in (PARTITIONS, 8) for build in gen_cases.CASES]
+      for partitions in (PARTITIONS, gen_cases.DERIVATIVE_PARTITIONS) for build in gen_cases.builders(partitions)]
 
 
 def main():

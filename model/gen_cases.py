@@ -6,9 +6,11 @@ import time
 
 import numpy as np
 
+import fdc_arith as arith
 import fdc_model as model
 
 RELEASE_PARTITIONS = 6
+DERIVATIVE_PARTITIONS = 8
 CHANNELS = model.CHANNELS
 FULL_SCALE = 32767
 
@@ -66,6 +68,12 @@ def flux_stream(rng, length):
     return clip(np.array(signals))
 
 
+def periodic_squares(rng, length, amplitude):
+    """One block of random +-amplitude squares for each channel, repeated."""
+    patterns = np.where(rng.integers(0, 2, (CHANNELS, model.BLOCK)) == 1, amplitude, -amplitude)
+    return np.array([np.resize(pattern, length) for pattern in patterns])
+
+
 def clip(values):
     return np.clip(np.rint(values), -FULL_SCALE - 1, FULL_SCALE).astype(int)
 
@@ -118,6 +126,31 @@ def bump_taps(lane, gain, partitions):
     window = np.kaiser(model.BLOCK, 5)
     taps[lane * model.BLOCK:(lane + 1) * model.BLOCK] = window / window.sum() * gain
     return taps
+
+
+def last_lane_taps(rng, partitions):
+    """A unit impulse at a random tap of the last lane, so every bin of that lane is full scale."""
+    taps = np.zeros(partitions * model.BLOCK)
+    taps[(partitions - 1) * model.BLOCK + rng.integers(0, model.BLOCK)] = rng.choice([-1, 1]) * FULL_SCALE / model.KERNEL_SCALE
+    return taps
+
+
+TRIM_RANGE = np.arange(-128, 128)
+
+
+def trim_word(spectrum, rest, slot, boundary):
+    """Smallest kernel word whose product brings rest to the given residue of the bin sum, both halves where possible."""
+    real = TRIM_RANGE[:, None]
+    imag = TRIM_RANGE[None, :]
+    product = arith.product(spectrum, (real, imag), slot)
+    on_real = (rest[0] + product[0]) % (1 << arith.SUM_SHIFT) == boundary
+    on_imag = (rest[1] + product[1]) % (1 << arith.SUM_SHIFT) == boundary
+    cost = np.abs(real) + np.abs(imag)
+    for hits in (on_real & on_imag, on_real, on_imag):
+        if hits.any():
+            row, column = np.unravel_index(np.argmin(np.where(hits, cost, cost.max() + 1)), cost.shape)
+            return int(TRIM_RANGE[row]), int(TRIM_RANGE[column])
+    return 0, 0
 
 
 # CASES
@@ -273,7 +306,54 @@ def sync(partitions):
     return case
 
 
+def last_lane(partitions):
+    # The run ends with block P - 1 of the last pair. In that block the last lane multiplies the
+    # spectra of block 0, and every other lane the steady spectra of the periodic input.
+    lock = 4
+    length = lock + model.FIRST_OUTPUT + CHANNELS * (partitions * model.BLOCK + (model.PAIRS - 1) * model.PAIR_STAGGER)
+    case = Case("last_lane", length, partitions)
+    rng = np.random.default_rng(1008)
+    last = partitions - 1
+
+    # Inputs stay below full scale because the trim filters add up to about 300 LSB, and a
+    # saturated output would hide a changed product bit.
+    signals = periodic_squares(rng, length // CHANNELS + 1, 32000)
+    case.taps = [last_lane_taps(rng, partitions) for _ in range(CHANNELS)]
+    full = model.kernel_set(case.taps, partitions)[last]
+    half_lsb = 1 << (arith.SUM_SHIFT - 1)
+
+    # In random data a product LSB moves the rounded bin sum about once in 256 bins, so a lost low
+    # bit seldom reaches the output. A trim filter in lane c mod (P - 1) puts every even bin sum of
+    # block P - 1 on its rounding boundary instead, at 128 on even channels (a lower product moves
+    # it) and 127 on odd ones (a higher product does). The odd bins of the periodic input are zero,
+    # and the even bins of a 64-tap filter are free kernel words.
+    for j in range(model.PAIRS):
+        steady = model.pair_spectra(signals[2 * j], signals[2 * j + 1], model.PAIR_STAGGER * j)
+        first = model.pair_spectra(signals[2 * j], signals[2 * j + 1], model.PAIR_STAGGER * j - model.BLOCK)
+        for side in range(2):
+            c = 2 * j + side
+            words = np.zeros(model.BLOCK // 2 + 1, dtype=complex)
+            for k in range(0, model.SLOTS, 2):
+                rest = arith.product(first[side][k], full[c][k], k)
+                real, imag = trim_word(steady[side][k], rest, k, half_lsb - side)
+                if k == 0:
+                    words[0] = real
+                    words[-1] = imag
+                else:
+                    words[k // 2] = complex(real, imag)
+            lane = c % last
+            case.taps[c][lane * model.BLOCK:(lane + 1) * model.BLOCK] = np.fft.irfft(words, model.BLOCK) / model.KERNEL_SCALE
+
+    place_stream(case, lock, signals)
+    return case
+
+
 CASES = [workload, short, review, swap, relock, relock_late, sync]
+
+
+def builders(partitions):
+    # The release keeps the cases it was signed off with.
+    return CASES + [last_lane] if partitions == DERIVATIVE_PARTITIONS else CASES
 
 
 # FILES
@@ -301,9 +381,29 @@ def check_coverage(case, first_words, next_words):
     return problems
 
 
+def moved_sums(case, samples):
+    """Bin sums of block P - 1 that move when bit 0 of the last lane's real product is inverted."""
+    kernels = case.kernels()[0]
+    last = case.partitions - 1
+    moved = 0
+    for j in range(model.PAIRS):
+        spectra = [model.pair_spectra(samples[2 * j], samples[2 * j + 1], model.PAIR_STAGGER * j + model.BLOCK * (last - p - 1))
+                   for p in range(case.partitions)]
+        for side in range(2):
+            for k in range(model.SLOTS):
+                products = [arith.product(spectra[p][side][k], kernels[p][2 * j + side][k], k) for p in range(case.partitions)]
+                inverted = products[:last] + [(products[last][0] ^ 1, products[last][1])]
+                moved += arith.bin_sum(products) != arith.bin_sum(inverted)
+    return moved
+
+
 def check_result(case, result):
     problems = []
-    if case.name == "workload":
+    if case.name == "last_lane":
+        moved = moved_sums(case, result.samples[0])
+        if moved < CHANNELS * model.SLOTS // 8:
+            problems.append(f"bit 0 of lane {case.partitions - 1} moves only {moved} bin sums of block {case.partitions - 1}")
+    if case.name in ("workload", "last_lane"):
         for c in range(CHANNELS):
             if not any(out[2] for out in result.outputs if out[0] and out[1] == c):
                 problems.append(f"channel {c} output is all zero")
@@ -352,7 +452,7 @@ def main():
 
     start = time.time()
     failed = False
-    for build in CASES:
+    for build in builders(arguments.partitions):
         case = build(arguments.partitions)
         result = case.run()
         first_words, next_words = write_case(case, result, os.path.join(folder, case.name))

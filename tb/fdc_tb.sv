@@ -1394,6 +1394,7 @@ module fdc_tb;
       "workload":       begin watchdog_ns = 200000; run_case("workload"); end
       "phases":         begin watchdog_ns = 300000; run_phases(); end
       "review":         begin watchdog_ns = 200000; run_case("review"); end
+      "last_lane":      begin watchdog_ns = 200000; run_case("last_lane"); end
       "swap":           begin watchdog_ns = 200000; run_swap(); end
       "start":          begin watchdog_ns = 200000; run_start(); end
       "relock":         begin watchdog_ns = 200000; run_case("relock"); end
