@@ -2,7 +2,7 @@
 # Four states throughout. Gate runs leave the cell models' delays and timing checks out.
 SIMULATOR := poppy
 # $(call run_rtl_simulation,FILE_LIST,TOP,LOG)
-run_rtl_simulation = $(SIMULATOR) sim -f $(1) --top $(2) $(addprefix -D,$(DEFINES)) +incdir+rtl \
+run_rtl_simulation = $(SIMULATOR) sim -f $(1) --top $(2) $(addprefix -D,$(DEFINES)) +incdir+$(SOURCE)rtl \
 	--threads $(THREADS) --build-threads $(THREADS) > $(3) 2>&1
 # $(call run_gate_simulation,FILE_LIST,TOP,LOG,INCLUDE_DIR)
 run_gate_simulation = $(SIMULATOR) sim -f $(1) --top $(2) -nospecify $(if $(4),+incdir+$(4)) \
