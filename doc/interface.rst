@@ -119,25 +119,32 @@ when any of these holds:
 Registers
 ^^^^^^^^^
 
-======  ===========================  ======  ==================================================================  =====================================================
-Offset  Name                         Access  Reset                                                               Description
-======  ===========================  ======  ==================================================================  =====================================================
-0x000   ``CTRL``                     RW      0x0                                                                 Bit 0 ``ENABLE``
-0x004   ``COMMAND``                  WO      0x0                                                                 Bit 0 ``SWAP``: write 1 to request a set swap
-0x008   ``STATUS``                   RO/W1C  0x0                                                                 Status and sticky flags, below
-0x00C   ``PARTITIONS``               RO      P                                                                   Bits 3:0 the number of lanes P
-0x010   ``KERNEL_ADDRESS``           RW      0x0                                                                 Bits 12:0 {lane[2:0], channel[3:0], bin[5:0]}
-0x014   ``KERNEL_DATA``              RW      --                                                                  Coefficient at ``KERNEL_ADDRESS`` in the shadow set
-0x018   ``SYNC_ERRORS``              RO/WC   0x0                                                                 Bits 15:0 sync errors
-0x01C   ``EMPTY_CYCLES``             RO/WC   0x0                                                                 Bits 15:0 locked cycles without a sample
-0x020   ``RELOCKS``                  RO/WC   0x0                                                                 Bits 15:0 re-locks
-0x024   ``SWAPS_IGNORED``            RO/WC   0x0                                                                 Bits 15:0 swap requests ignored while one was pending
-0x028   ``WINDOW_HIGH_WATER`` RO/WC  0x0     Bits 7:0 the most samples of one channel held in the input window
-0x02C   ``OUTPUT_HIGH_WATER`` RO/WC  0x0     Bits 7:0 the most samples of one channel held in the output buffer
-======  ===========================  ======  ==================================================================  =====================================================
+======  =====================  ======  =====  ======================================================
+Offset  Name                   Access  Reset  Description
+======  =====================  ======  =====  ======================================================
+0x000   ``CTRL``               RW      0x0    Bit 0 ``ENABLE``
+0x004   ``COMMAND``            WO      0x0    Bit 0 ``SWAP``: write 1 to request a set swap
+0x008   ``STATUS``             RO/W1C  0x0    Status and sticky flags, below
+0x00C   ``PARTITIONS``         RO      P      Bits 3:0 the number of lanes P
+0x010   ``KERNEL_ADDRESS``     RW      0x0    Bits 12:0 {lane[2:0], channel[3:0], bin[5:0]}
+0x014   ``KERNEL_DATA``        RW      --     Coefficient at ``KERNEL_ADDRESS`` in the shadow set
+0x018   ``SYNC_ERRORS``        RC/WC   0x0    Bits 15:0 sync errors
+0x01C   ``EMPTY_CYCLES``       RC/WC   0x0    Bits 15:0 locked cycles without a sample
+0x020   ``RELOCKS``            RC/WC   0x0    Bits 15:0 re-locks
+0x024   ``SWAPS_IGNORED``      RC/WC   0x0    Bits 15:0 swap requests ignored while one was pending
+0x028   ``WINDOW_HIGH_WATER``  RO/WC   0x0    Bits 7:0 the most samples of one channel held in the input window
+0x02C   ``OUTPUT_HIGH_WATER``  RO/WC   0x0    Bits 7:0 the most samples of one channel held in the output buffer
+======  =====================  ======  =====  ======================================================
 
-RO/WC registers are cleared by a write of any value. The counters stop at
-0xFFFF. Unused bits read as zero.
+An RC/WC register is cleared by a read, which returns the count from before
+the clear, and by a write of any value. An RO/WC register is cleared by a
+write of any value and left as it is by a read. An event in the ``clk``
+cycle of a counter's clear, by read or by write, is counted after the clear,
+so the counter then holds 1. A refused access clears nothing. The counters
+stop at 0xFFFF. Unused bits read as zero.
+
+Releases 1.0 and 1.1 clear the counters by a write only, and there the clear
+wins over an event in the same cycle.
 
 ``STATUS`` fields:
 
@@ -203,6 +210,7 @@ Core reset alone (``rst_n``):
 APB reset alone (``presetn``):
 
 * The APB side enters reset on the second ``pclk`` edge after ``presetn`` falls and returns to idle. An access that the core side has captured by then is carried out in full, and one that it has not is dropped, so a register takes either its old or its new value.
+* A counter read that the core has carried out has cleared the count even when the reset drops its response. A master that holds the transfer through the reset sees it start again once the slave is out of reset and complete without error. It then returns only the events counted since the first read, whose count is lost.
 * The core keeps running on its current set with its registers unchanged.
 * The slave holds ``apb_pready`` low while it is in reset, so an access that starts in the first cycles after ``presetn`` rises waits and then completes normally.
 
@@ -220,7 +228,9 @@ Kernel write during a clear sweep           PSLVERR, nothing written, address ke
 Kernel write and the datapath               Never meet: the datapath reads only the set in use
 Swap request while one is pending           Ignored, counted, ``SWAP_IGNORED`` set
 Swap request while not locked               Takes effect at once
-Counter increment and clearing write        The clear wins in that cycle
+Counter event and a clearing read           The read returns the count without the event, and the counter then holds 1
+Counter event and a clearing write          The event is counted, so the counter holds 1
+Refused read of a counter                   PSLVERR, the count is kept
 Sticky flag event and its W1C write         The event wins, so the flag stays set
 High-water update and clearing write        The clear wins in that cycle
 ``ENABLE`` cleared during a sweep           The sweep completes, then the block stays disabled
