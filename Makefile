@@ -18,7 +18,10 @@ BUILD := $(call config_value,build)
 endif
 DEFINES := $(call config_value,defines)
 PARTITIONS := $(call config_value,partitions)
-BUMPS_INCLUDE := signoff/$(CONFIG)_bumps.toml
+DESIGN_FILES_RAW := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
+BUMPS_INCLUDE := $(call config_value,bumps)
+BASE_BUILD := $(call config_value,base_build)
+BASE_CONFIG := $(call config_value,base_config)
 SIGNOFF_OUT := $(BUILD)/signoff/$(CONFIG)
 
 KIT_DIR := $(BUILD)/kit
@@ -38,10 +41,17 @@ export CONFIG KIT_DIR FLOW_DIR PARTITIONS SYNTH_NETLIST FLOW_HOME PDK_ROOT HANDO
 include tools/tools.mk
 
 RTL_FILES = $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN)))
+
+# CHANGED SOURCES
+# The release's RTL and tests stay as they are, so that its base layout rebuilds. A design whose description
+# lists its files under build/changed takes a copy of rtl/, tb/ and tests/ with the patches of eco/ applied.
+CHANGED_DIR := build/changed
+CHANGED_PATCHES := $(sort $(wildcard eco/*.patch))
+SOURCE := $(if $(filter $(CHANGED_DIR)/%,$(DESIGN_FILES_RAW)),$(CHANGED_DIR)/)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl $(wildcard flow/$(CONFIG).tcl)
 
-.PHONY: all cases ci kit synth floorplan pdn scan place cts route final views early picture picture-routed \
+.PHONY: all cases ci changed kit synth floorplan pdn scan place cts route final views early picture picture-routed \
 	check-floorplan check-floorplan-final test-check-floorplan check-2048 test-check-2048 check-clock-tree test-check-clock-tree \
 	check-slvt test-check-slvt route-gate test-route-gate hold-classes bench-figures channel-congestion kernel-read bump-feeds check-bump-feeds test-check-bump-feeds signoff signoff-run signoff-quick clean FORCE
 .DELETE_ON_ERROR:
@@ -65,8 +75,21 @@ $(KIT_DIR)/manifest.sum: $(STAMP_DIR)/kit.sum
 	cd $(KIT_DIR) && find lef lib gds macros.txt -type f | sort | xargs sha256sum > manifest.sum
 kit: $(KIT_DIR)/manifest.sum
 
+# Written whenever the release's sources or the patches change, whichever design asks
+$(CHANGED_DIR).sum: FORCE
+	@mkdir -p $(@D)
+	@find rtl tb tests eco -type f | LC_ALL=C sort | xargs sha256sum > $@.new
+	@if cmp -s $@.new $@ && test -f $(CHANGED_DIR)/applied; then rm $@.new; else mv $@.new $@; fi
+$(CHANGED_DIR)/applied: $(CHANGED_DIR).sum
+	rm -rf $(CHANGED_DIR) && mkdir -p $(CHANGED_DIR)
+	cp -r rtl tb tests $(CHANGED_DIR)/
+	for patch in $(CHANGED_PATCHES); do patch -p1 -s -d $(CHANGED_DIR) < $$patch || exit 1; done
+	touch $@
+$(CHANGED_DIR)/%: $(CHANGED_DIR)/applied ;
+changed: $(CHANGED_DIR)/applied
+
 # SYNTHESIS
-$(eval $(call content_stamp,synth,$(DESIGN) $(RTL_FILES) rtl/fdc_partitions.vh tools/synth.tcl $(CONSTRAINTS) $(KIT_DIR)/manifest.sum,$(PARTITIONS)))
+$(eval $(call content_stamp,synth,$(DESIGN) $(RTL_FILES) $(SOURCE)rtl/fdc_partitions.vh tools/synth.tcl $(CONSTRAINTS) $(KIT_DIR)/manifest.sum,$(PARTITIONS)))
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
 	$(run_synthesis)
@@ -93,16 +116,20 @@ $(FLOW_DIR)/scan.odb: $(STAMP_DIR)/scan.sum
 scan: $(FLOW_DIR)/scan.odb
 
 # PLACEMENT
-$(eval $(call content_stamp,place,$(FLOW_DIR)/scan.odb flow/place.tcl $(SETTINGS) $(CONSTRAINTS),))
+# Placement puts in the spare cells and lists them, and every later stage must keep that list as it is.
+SPARE_COUNT = python3 checks/spare_count.py --list $(REPORT_DIR)/spares.rpt --lef $(KIT_DIR)/lef/cells_L.lef
+$(eval $(call content_stamp,place,$(FLOW_DIR)/scan.odb flow/place.tcl flow/spares.tcl $(SETTINGS) $(CONSTRAINTS),))
 $(FLOW_DIR)/place.odb: $(STAMP_DIR)/place.sum
 	$(call run_layout,flow/place.tcl,$(FLOW_DIR)/place.log)
 	checks/no_2048x39.sh $(FLOW_DIR)/place.def
+	$(SPARE_COUNT) $(FLOW_DIR)/place.def
 place: $(FLOW_DIR)/place.odb
 
 # CLOCK TREE
 $(eval $(call content_stamp,cts,$(FLOW_DIR)/place.odb flow/cts.tcl $(SETTINGS) $(CONSTRAINTS) $(LAYOUT_HOOKS),))
 $(FLOW_DIR)/cts.odb: $(STAMP_DIR)/cts.sum
 	$(call run_layout,flow/cts.tcl,$(FLOW_DIR)/cts.log)
+	$(SPARE_COUNT) $(FLOW_DIR)/cts.def
 cts: $(FLOW_DIR)/cts.odb
 
 # ROUTING
@@ -114,8 +141,11 @@ $(FLOW_DIR)/route.odb: $(STAMP_DIR)/route.sum
 		TIMING_MODE=$$mode $(call run_layout,flow/timing.tcl,$(FLOW_DIR)/timing_$$mode.log); \
 	done
 	checks/no_2048x39.sh $(FLOW_DIR)/final.def
+	$(SPARE_COUNT) $(FLOW_DIR)/final.def
+ifeq ($(BASE_BUILD),)
 route: $(FLOW_DIR)/route.odb
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def: $(FLOW_DIR)/route.odb ;
+endif
 
 # ECO
 # Only for a routed database with a few violations left: make eco, then the GDS and views take its result.
@@ -127,6 +157,70 @@ $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco.sum
 	done
 eco: $(FLOW_DIR)/eco.odb
 
+# METAL-ONLY ECO
+# A configuration with a base build takes its layout from the base's routed block. The spares that the patch
+# names are wired in, only the nets whose pins change are routed again, and the base's folder is only read.
+BASE_FLOW := $(BASE_BUILD)/flow
+ECO_LOGIC := eco/read_clear.logic
+ECO_PATCH := eco/read_clear.eco
+ROUTED := $(if $(BASE_BUILD),$(FLOW_DIR)/metal_eco.odb,$(FLOW_DIR)/route.odb)
+.PHONY: base eco-cones test-eco-cones eco-map check-eco-map metal-eco
+
+ifneq ($(BASE_BUILD),)
+base:
+	$(MAKE) --no-print-directory CONFIG=$(BASE_CONFIG) THREADS=$(THREADS) route
+$(BASE_FLOW)/final.odb $(BASE_FLOW)/final.def $(BASE_BUILD)/synth/fdc.v: base ;
+
+$(eval $(call content_stamp,metal_eco,$(BASE_FLOW)/final.odb $(BASE_FLOW)/final.def $(ECO_PATCH) flow/metal_eco.tcl \
+	flow/metal_eco_finish.tcl flow/eco_splice.py flow/timing.tcl $(SETTINGS) $(CONSTRAINTS) $(KIT_DIR)/manifest.sum,))
+$(FLOW_DIR)/metal_eco.odb: $(STAMP_DIR)/metal_eco.sum
+	@mkdir -p $(REPORT_DIR)
+	cp $(BASE_FLOW)/final.odb $(FLOW_DIR)/base.odb
+	cp $(BASE_FLOW)/final.def $(FLOW_DIR)/base.def
+	cp $(BASE_FLOW)/reports/scan_chains.rpt $(REPORT_DIR)/scan_chains.rpt
+	ECO_PATCH=$(ECO_PATCH) $(call run_layout,flow/metal_eco.tcl,$(FLOW_DIR)/metal_eco.log)
+	python3 flow/eco_splice.py $(FLOW_DIR)/base.def $(FLOW_DIR)/metal_eco_routed.def $(FLOW_DIR)/metal_eco_nets.txt \
+		$(FLOW_DIR)/metal_eco.def --report $(REPORT_DIR)/metal_eco_nets.rpt
+	$(call run_layout,flow/metal_eco_finish.tcl,$(FLOW_DIR)/metal_eco_finish.log)
+	for mode in func shift; do \
+		TIMING_MODE=$$mode $(call run_layout,flow/timing.tcl,$(FLOW_DIR)/timing_$$mode.log); \
+	done
+metal-eco route: $(FLOW_DIR)/metal_eco.odb
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def: $(FLOW_DIR)/metal_eco.odb ;
+endif
+
+# The changed registers of the new netlist against the base's, and again with the logic patch applied to the
+# base, on random patterns. Without the patch every counter bit must differ; with it nothing may.
+ECO_LIBERTY = $(wildcard $(KIT_DIR)/lib/*_SS.lib) $(addprefix $(KIT_DIR)/lib/,$(addsuffix .lib,$(MACROS)))
+eco-cones: $(SYNTH_NETLIST) $(BASE_BUILD)/synth/fdc.v
+	@mkdir -p $(REPORT_DIR)
+	! python3 flow/eco_cones.py $(BASE_BUILD)/synth/fdc.v $(SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
+		--report $(REPORT_DIR)/eco_cones.rpt
+	@test "$$(grep -c '^differs: register u_csr.u_core.u_\(sync_errors\|empty_cycles\|relocks\|swaps_ignored\).count' \
+		$(REPORT_DIR)/eco_cones.rpt)" -eq 64 && test "$$(grep -c '^differs:' $(REPORT_DIR)/eco_cones.rpt)" -eq 64
+	python3 flow/eco_cones.py $(BASE_BUILD)/synth/fdc.v $(SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
+		--patch $(ECO_LOGIC) --report $(REPORT_DIR)/eco_cones_patched.rpt
+
+# The patch without its first-bit gate of SYNC_ERRORS must leave that bit different.
+test-eco-cones: $(SYNTH_NETLIST) $(BASE_BUILD)/synth/fdc.v
+	@mkdir -p $(BUILD)/tmp
+	grep -v 'sync_errors_first' $(ECO_LOGIC) > $(BUILD)/tmp/no_first_bit.logic
+	! python3 flow/eco_cones.py $(BASE_BUILD)/synth/fdc.v $(SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
+		--patch $(BUILD)/tmp/no_first_bit.logic --report $(BUILD)/tmp/eco_cones_no_first_bit.rpt
+	grep -x 'differs: register u_csr.u_core.u_sync_errors.count\[0\]' $(BUILD)/tmp/eco_cones_no_first_bit.rpt
+	@echo "eco-cones found the counter bit that the cut patch leaves changed, as it should"
+
+# The logic patch on the nearest free spares of the base, written into eco/
+eco-map: $(BASE_FLOW)/final.odb
+	ECO_LOGIC=$(ECO_LOGIC) ECO_PATCH=$(ECO_PATCH) ECO_BASE_ODB=$(BASE_FLOW)/final.odb \
+		$(call run_layout,flow/eco_map.tcl,$(BUILD)/eco_map.log)
+
+check-eco-map: $(BASE_FLOW)/final.odb
+	@mkdir -p $(BUILD)/tmp
+	ECO_LOGIC=$(ECO_LOGIC) ECO_PATCH=$(BUILD)/tmp/read_clear.eco ECO_BASE_ODB=$(BASE_FLOW)/final.odb \
+		$(call run_layout,flow/eco_map.tcl,$(BUILD)/tmp/eco_map.log)
+	diff -I '^#' $(ECO_PATCH) $(BUILD)/tmp/read_clear.eco && echo "check-eco-map: PASS, the committed patch is current"
+
 # GDS
 # final.def is the route's, or the ECO's once that has run.
 $(eval $(call content_stamp,gds,$(FLOW_DIR)/final.def flow/gds.py $(KIT_DIR)/manifest.sum,$(GDS_ALLOW_EMPTY) $(GDS_BLACK_BOXES)))
@@ -134,7 +228,7 @@ $(FLOW_DIR)/final.gds: $(STAMP_DIR)/gds.sum
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' GDS_BLACK_BOXES='$(GDS_BLACK_BOXES)' \
 		python3 flow/gds.py $(FLOW_DIR)/final.def $(KIT_DIR) $@
 	checks/no_2048x39.sh $@
-final: route $(FLOW_DIR)/final.gds
+final: $(ROUTED) $(FLOW_DIR)/final.gds
 
 # HAND-OFF VIEWS
 # One session a mode and corner, so that each timing view holds its own corner alone. The logs stay in a
@@ -166,7 +260,7 @@ views: $(HANDOFF_DIR)/fdc.lef
 # sources a script, a netlist with a local path and a missing folder must fail the text check.
 VIEWS_TEST_DIR ?= $(BUILD)/tmp/views
 .PHONY: test-scan-def test-check-handoff
-test-scan-def: $(FLOW_DIR)/route.odb
+test-scan-def: $(ROUTED)
 	@mkdir -p $(VIEWS_TEST_DIR)
 	awk '/^NETS / { nets = 1 } nets && !done && sub(/ \( [^ ]+ SI \)/, "") { done = 1 } { print }' \
 		$(FLOW_DIR)/final.def > $(VIEWS_TEST_DIR)/cut_link.def
@@ -200,7 +294,7 @@ check-floorplan: $(FLOW_DIR)/place.odb
 	@tail -n 1 $(REPORT_DIR)/check_floorplan.log
 
 # The routed block against the same rules, fill left out of the utilization
-check-floorplan-final: $(FLOW_DIR)/route.odb
+check-floorplan-final: $(ROUTED)
 	CHECK_DEF=$(FLOW_DIR)/final.def $(call run_layout,checks/check_floorplan.tcl,$(REPORT_DIR)/check_floorplan_final.log)
 	@tail -n 1 $(REPORT_DIR)/check_floorplan_final.log
 
@@ -213,13 +307,13 @@ test-check-floorplan: $(FLOW_DIR)/place.odb
 	@grep -m 1 "orientation" $(BUILD)/tmp/check_flipped.log
 	@echo "check-floorplan failed on the flipped macro, as it should"
 
-check-clock-tree: $(FLOW_DIR)/route.odb
+check-clock-tree: $(ROUTED)
 	CHECK_DEF=$(FLOW_DIR)/final.def CHECK_SPEF=$(FLOW_DIR)/final_%s.spef \
 		$(call run_layout,checks/clock_tree.tcl,$(REPORT_DIR)/check_clock_tree.log)
 	@grep "check-clock-tree: [A-Z]" $(REPORT_DIR)/check_clock_tree.log
 
 # A tree whose leaf buffers in the east half are cut to the smallest size must fail the check.
-test-check-clock-tree: $(FLOW_DIR)/route.odb
+test-check-clock-tree: $(ROUTED)
 	@mkdir -p $(BUILD)/tmp
 	awk '/^DIEAREA/ { east = $$7 / 2 } \
 		/^ *- clkbuf_leaf_/ && match($$0, /PLACED \( [0-9]+/) && substr($$0, RSTART + 9, RLENGTH - 9) > east { \
@@ -243,8 +337,56 @@ test-check-slvt: $(HANDOFF_DIR)/fdc.lef
 	! tclsh checks/slvt_share.tcl $(BUILD)/tmp/missing.v
 	@echo "check-slvt failed on the all-SLVT netlist and on the missing one, as it should"
 
-check-2048: $(SYNTH_NETLIST) $(FLOW_DIR)/place.odb
-	checks/no_2048x39.sh $(SYNTH_NETLIST) $(FLOW_DIR)/place.def $(wildcard $(FLOW_DIR)/*.gds)
+# SPARE CELLS
+.PHONY: check-spares test-check-spares spare-distance test-spare-distance picture-spares
+ifeq ($(BASE_BUILD),)
+check-spares: $(FLOW_DIR)/route.odb
+	for stage in place cts final; do $(SPARE_COUNT) $(FLOW_DIR)/$$stage.def || exit 1; done
+else
+# After the metal-only change exactly the spares that the patch uses are wired in.
+check-spares: $(ROUTED)
+	python3 checks/spare_count.py --list $(BASE_FLOW)/reports/spares.rpt --lef $(KIT_DIR)/lef/cells_L.lef \
+		--used $(ECO_PATCH) $(FLOW_DIR)/final.def
+endif
+
+# One spare taken out and one inverter made larger, and a missing DEF, must fail the count.
+test-check-spares: $(FLOW_DIR)/place.odb
+	@mkdir -p $(BUILD)/tmp
+	awk '!removed && /^ *- spare_c[0-9]+_nand2_0 / { removed = 1; next } \
+		!resized && /^ *- spare_c[0-9]+_inv_0 / { resized = sub(/ INVx2_ASAP7_75t_L /, " INVx4_ASAP7_75t_L ") } { print }' \
+		$(FLOW_DIR)/place.def > $(BUILD)/tmp/spares_changed.def
+	! $(SPARE_COUNT) $(BUILD)/tmp/spares_changed.def > $(BUILD)/tmp/check_spares_changed.log
+	@grep "1 removed" $(BUILD)/tmp/check_spares_changed.log
+	@grep "1 resized" $(BUILD)/tmp/check_spares_changed.log
+	! $(SPARE_COUNT) $(BUILD)/tmp/missing.def
+	@echo "check-spares failed on the removed and the resized spare and on the missing DEF, as it should"
+
+# Nearest spare of each type from every standard cell of the routed block
+SPARE_DISTANCE = python3 checks/spare_distance.py --lef $(KIT_DIR)/lef/cells_L.lef --lef $(KIT_DIR)/lef/cells_SL.lef
+spare-distance: $(ROUTED)
+	$(SPARE_DISTANCE) $(FLOW_DIR)/final.def --out $(REPORT_DIR)/spare_distance.rpt
+
+# The routed block without the spares of its west quarter, and a missing DEF, must fail the check.
+test-spare-distance: $(ROUTED)
+	@mkdir -p $(BUILD)/tmp
+	awk '/^DIEAREA/ { west = $$7 / 4 } \
+		/^ *- spare_/ && match($$0, /(PLACED|FIXED) \( [0-9]+/) && split(substr($$0, RSTART, RLENGTH), field) \
+		&& field[3] + 0 < west { next } { print }' \
+		$(FLOW_DIR)/final.def > $(BUILD)/tmp/spares_west_gone.def
+	! $(SPARE_DISTANCE) $(BUILD)/tmp/spares_west_gone.def > $(BUILD)/tmp/spare_distance_west_gone.log
+	@grep "spare-distance: FAIL" $(BUILD)/tmp/spare_distance_west_gone.log
+	! $(SPARE_DISTANCE) $(BUILD)/tmp/missing.def
+	@echo "spare-distance failed without the west quarter's spares and on the missing DEF, as it should"
+
+# The routed block with its spares marked, into runs/ (spares.png, spares_p8.png)
+SPARES_PICTURE := runs/$(patsubst fdc%,spares%,$(CONFIG:fdc_base=fdc)).png
+picture-spares: $(ROUTED)
+	@mkdir -p $(REPORT_DIR)
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(SPARES_PICTURE) PICTURE_WIDTH=600 \
+		$(call run_viewer,flow/picture_spares.tcl,$(REPORT_DIR)/picture_spares.log)
+
+check-2048: $(SYNTH_NETLIST) $(ROUTED)
+	checks/no_2048x39.sh $(SYNTH_NETLIST) $(FLOW_DIR)/final.def $(wildcard $(FLOW_DIR)/*.gds)
 
 # A netlist, a DEF and a GDS that each hold one 2048x39, and a missing file, must each fail the check.
 test-check-2048:
@@ -264,14 +406,14 @@ test-check-2048:
 # BUMP FEEDS
 # The sign-off's supply feed points follow the M9 straps of the routed block: the committed include must equal
 # a fresh one.
-bump-feeds: $(FLOW_DIR)/route.odb
+bump-feeds: $(ROUTED)
 	python3 flow/bump_feeds.py $(FLOW_DIR)/final.def -o $(BUMPS_INCLUDE)
 
-check-bump-feeds: $(FLOW_DIR)/route.odb
+check-bump-feeds: $(ROUTED)
 	bash checks/bump_feeds.sh $(FLOW_DIR)/final.def $(BUILD)/bumps $(BUMPS_INCLUDE)
 
 # The VDD straps on M9 moved 2 um east, and a missing DEF, must fail the check.
-test-check-bump-feeds: $(FLOW_DIR)/route.odb
+test-check-bump-feeds: $(ROUTED)
 	@mkdir -p $(BUILD)/tmp
 	awk '/^SPECIALNETS/ { s = 1 } /^END SPECIALNETS/ { s = 0 } s && $$1 == "-" { net = $$2 } \
 		s && net == "VDD" && $$2 == "M9" && /SHAPE STRIPE/ { $$8 += 2000; $$12 += 2000 } { print }' \
@@ -283,10 +425,10 @@ test-check-bump-feeds: $(FLOW_DIR)/route.odb
 
 # ROUTE GATE
 # Router markers or negative slack of the routed block fail unless signoff/pending lists them.
-route-gate: $(FLOW_DIR)/route.odb
+route-gate: $(ROUTED)
 	bash checks/route_gate.sh $(REPORT_DIR) $(CONFIG)
 
-test-route-gate: $(FLOW_DIR)/route.odb
+test-route-gate: $(ROUTED)
 	@rm -rf $(BUILD)/tmp/gate && mkdir -p $(BUILD)/tmp/gate
 	cp $(REPORT_DIR)/route_drc.rpt $(REPORT_DIR)/final_func_timing.rpt $(REPORT_DIR)/final_shift_timing.rpt $(BUILD)/tmp/gate/
 	sed -i 's/^hold_FF_wns_ps .*/hold_FF_wns_ps -3.0/' $(BUILD)/tmp/gate/final_func_timing.rpt
@@ -295,10 +437,33 @@ test-route-gate: $(FLOW_DIR)/route.odb
 	! bash checks/route_gate.sh $(BUILD)/tmp/gate $(CONFIG)
 	@echo "the route gate failed on a negative hold and on a missing report, as it should"
 
+# CHECKSUMS
+# A design that later ones are built on keeps the checksums of its synthesized netlist, routed DEF and GDS in
+# runs/CONFIG.sha256: a rebuild from the committed files must give the same bytes.
+CHECKSUM_FILE := runs/$(CONFIG).sha256
+CHECKSUM_FILES := synth/fdc.v flow/final.def flow/final.gds
+.PHONY: checksums check-checksums test-check-checksums
+checksums: $(FLOW_DIR)/final.gds
+	cd $(BUILD) && sha256sum $(CHECKSUM_FILES) > $(CURDIR)/$(CHECKSUM_FILE)
+
+check-checksums: $(FLOW_DIR)/final.gds
+	@test -f $(CHECKSUM_FILE) || { echo "check-checksums: no $(CHECKSUM_FILE)"; exit 1; }
+	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/$(CHECKSUM_FILE)
+	@echo "check-checksums: PASS, $(BUILD) equals $(CHECKSUM_FILE)"
+
+# One changed byte in a copy of the routed DEF, and a missing GDS, must fail the comparison.
+test-check-checksums: $(FLOW_DIR)/final.gds
+	@rm -rf $(BUILD)/tmp/checksums && mkdir -p $(BUILD)/tmp/checksums/synth $(BUILD)/tmp/checksums/flow
+	cp $(SYNTH_NETLIST) $(BUILD)/tmp/checksums/synth/fdc.v
+	sed '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' $(FLOW_DIR)/final.def > $(BUILD)/tmp/checksums/flow/final.def
+	! cmp -s $(FLOW_DIR)/final.def $(BUILD)/tmp/checksums/flow/final.def
+	! { cd $(BUILD)/tmp/checksums && sha256sum --check --strict $(CURDIR)/$(CHECKSUM_FILE); }
+	@echo "check-checksums failed on the changed DEF and the missing GDS, as it should"
+
 # SIGN-OFF
 # The command's whole run, then the project's own checks of what it does not measure.
 OWN_CHECKS := check-floorplan-final check-clock-tree check-slvt check-2048 check-bump-feeds route-gate scan-sim four-state four-state-routed \
-	equivalence
+	equivalence check-spares spare-distance $(if $(BASE_BUILD),eco-cones check-eco-map counters-on-base)
 
 signoff: signoff-run
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS) hold-classes bench-figures
@@ -307,10 +472,12 @@ signoff: signoff-run
 bench-figures:
 	bash checks/bench_figures.sh $(SIGNOFF_OUT)
 
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv, for a new configuration or after a change that moves it.
+SIGNOFF_OPTIONS ?=
 signoff-run: $(FLOW_DIR)/final.gds views
-	$(call run_signoff,$(SIGNOFF_OUT))
+	$(call run_signoff,$(SIGNOFF_OUT),$(SIGNOFF_OPTIONS))
 
-signoff-quick: $(FLOW_DIR)/route.odb
+signoff-quick: $(ROUTED)
 	$(call run_signoff,$(SIGNOFF_OUT).quick,--only slack$(comma)electrical)
 
 # CHANNELS AND KERNEL READ
@@ -326,7 +493,7 @@ kernel-read: $(FLOW_DIR)/place.odb
 
 # HOLD BY CLASS
 # Worst hold at FF of each class of path, one session a mode
-hold-classes: $(FLOW_DIR)/route.odb
+hold-classes: $(ROUTED)
 	for mode in func shift; do \
 		TIMING_MODE=$$mode $(call run_layout,flow/hold_classes.tcl,$(REPORT_DIR)/hold_classes_$$mode.log); \
 	done
@@ -341,7 +508,7 @@ picture: $(FLOW_DIR)/place.odb
 # The routed block without a heat map, also into runs/ (routed.png, routed_p8.png), and the placed block's
 # congestion estimate from its nets
 RUNS_PICTURE := runs/$(CONFIG:fdc%=routed%).png
-picture-routed: $(FLOW_DIR)/route.odb
+picture-routed: $(ROUTED)
 	@mkdir -p $(REPORT_DIR)
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(REPORT_DIR)/routed.png PICTURE_HEAT_MAP= PICTURE_WIDTH=560 \
 		$(call run_viewer,flow/picture.tcl,$(REPORT_DIR)/picture_routed.log)
@@ -392,10 +559,12 @@ $(LAST_NETLIST): FORCE
 	NETLIST_ODB=$(LAST_ODB) NETLIST_OUT=$@ $(call run_layout,flow/netlist.tcl,$(DFT_DIR)/netlist.log)
 	@echo "$@ from $(LAST_ODB)"
 
+# A metal-only change keeps the base's chains, so its stitched netlist is the base's.
+SCAN_ODB = $(if $(BASE_BUILD),$(BASE_FLOW),$(FLOW_DIR))/scan.odb
 $(STITCHED_NETLIST): FORCE
 	@mkdir -p $(@D)
-	@test -f $(FLOW_DIR)/scan.odb || { echo "no layout database $(FLOW_DIR)/scan.odb"; exit 1; }
-	NETLIST_ODB=$(FLOW_DIR)/scan.odb NETLIST_OUT=$@ $(call run_layout,flow/netlist.tcl,$(DFT_DIR)/stitched.log)
+	@test -f $(SCAN_ODB) || { echo "no layout database $(SCAN_ODB)"; exit 1; }
+	NETLIST_ODB=$(SCAN_ODB) NETLIST_OUT=$@ $(call run_layout,flow/netlist.tcl,$(DFT_DIR)/stitched.log)
 
 $(CELL_MODELS): tests/scan/cell_models.py
 	python3 tests/scan/cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@ --suffix L --suffix SL
@@ -431,12 +600,12 @@ test-scan-sim: $(LAST_NETLIST) $(CELL_MODELS)
 four-state: $(CELL_MODELS)
 	@test -f $(SYNTH_NETLIST) || { echo "no synthesized netlist $(SYNTH_NETLIST)"; exit 1; }
 	@mkdir -p $(DFT_DIR)/four_state
-	printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) $(CLOCK_GATE_MODEL) tests/four_state/four_state_tb.sv \
+	printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) $(CLOCK_GATE_MODEL) $(SOURCE)tests/four_state/four_state_tb.sv \
 		> $(DFT_DIR)/four_state/rtl.f
 	$(call run_rtl_simulation,$(DFT_DIR)/four_state/rtl.f,four_state_tb,$(DFT_DIR)/four_state/rtl.log) \
 		|| { tail -20 $(DFT_DIR)/four_state/rtl.log; exit 1; }
 	@grep -x 'four-state: PASS' $(DFT_DIR)/four_state/rtl.log
-	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(SYNTH_NETLIST) tests/four_state/four_state_tb.sv \
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(SYNTH_NETLIST) $(SOURCE)tests/four_state/four_state_tb.sv \
 		> $(DFT_DIR)/four_state/synth.f
 	$(call run_gate_simulation,$(DFT_DIR)/four_state/synth.f,four_state_tb,$(DFT_DIR)/four_state/synth.log) \
 		|| { tail -20 $(DFT_DIR)/four_state/synth.log; exit 1; }
@@ -449,10 +618,10 @@ four-state-routed: $(LAST_NETLIST)
 # The event counters without their reset must read as X.
 test-four-state:
 	@mkdir -p $(DFT_DIR)/four_state/unreset
-	sed 's/if (reset || clear)/if (clear)/' rtl/fdc_csr_counter.v > $(DFT_DIR)/four_state/unreset/fdc_csr_counter.v
-	! cmp -s rtl/fdc_csr_counter.v $(DFT_DIR)/four_state/unreset/fdc_csr_counter.v
-	printf '%s\n' $(patsubst rtl/fdc_csr_counter.v,$(DFT_DIR)/four_state/unreset/fdc_csr_counter.v,$(RTL_FILES)) \
-		$(MACRO_MODELS) $(CLOCK_GATE_MODEL) tests/four_state/four_state_tb.sv > $(DFT_DIR)/four_state/unreset.f
+	sed 's/if (reset || clear)/if (clear)/' $(SOURCE)rtl/fdc_csr_counter.v > $(DFT_DIR)/four_state/unreset/fdc_csr_counter.v
+	! cmp -s $(SOURCE)rtl/fdc_csr_counter.v $(DFT_DIR)/four_state/unreset/fdc_csr_counter.v
+	printf '%s\n' $(patsubst $(SOURCE)rtl/fdc_csr_counter.v,$(DFT_DIR)/four_state/unreset/fdc_csr_counter.v,$(RTL_FILES)) \
+		$(MACRO_MODELS) $(CLOCK_GATE_MODEL) $(SOURCE)tests/four_state/four_state_tb.sv > $(DFT_DIR)/four_state/unreset.f
 	! $(call run_rtl_simulation,$(DFT_DIR)/four_state/unreset.f,four_state_tb,$(DFT_DIR)/four_state/unreset.log)
 	@grep -m 1 'read 0x018: PRDATA' $(DFT_DIR)/four_state/unreset.log
 	@grep -x 'four-state: FAIL' $(DFT_DIR)/four_state/unreset.log
@@ -486,3 +655,38 @@ test-equivalence: $(EQ_DIR)/in/last.v $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/hints/hint
 	rm $(EQ_DIR)/in/changed.v
 	! $(MAKE) --no-print-directory equivalence FLOW_DIR=$(DFT_DIR)/no_layout DFT_DIR=$(DFT_DIR)/no_layout
 	@echo "the equivalence check failed on the changed gate and without a layout, as it should"
+
+# COUNTER RUN ON THE BASE
+# The changed bench's counter run must fail on the release's RTL and on its routed netlist. A run that
+# stops without a failed check, such as one that does not build, fails the target, and so does a missing
+# layout database.
+COUNTER_BASE_BUILD ?= build/base
+COUNTER_BASE_DIR := $(BUILD)/counters_on_base
+design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
+COUNTER_BASE_RTL = $(call design_list,design.json,files)
+COUNTER_BASE_MODELS = $(addprefix tb/models/,$(addsuffix .v,$(call design_list,design.json,macros)))
+# $(call counter_failures,LOG,NAME)
+counter_failures = grep '^BENCH FAIL' $(1) | grep -v '^BENCH FAIL bench:' | head -5 | sed 's/^/$(2): /' | grep . \
+	|| { echo "the counter run on the $(2) stopped without a failed check"; tail -20 $(1); exit 1; }
+
+.PHONY: counters-on-base
+
+# The base builds with the header's lane count, so no configuration's defines apply.
+counters-on-base: DEFINES :=
+counters-on-base: $(CHANGED_DIR)/applied $(CELL_MODELS)
+	@mkdir -p $(COUNTER_BASE_DIR)
+	printf '%s\n' +incdir+rtl $(COUNTER_BASE_RTL) $(COUNTER_BASE_MODELS) $(CLOCK_GATE_MODEL) \
+		$(CHANGED_DIR)/tb/fdc_tb.sv +test=counters > $(COUNTER_BASE_DIR)/rtl.f
+	@if $(call run_rtl_simulation,$(COUNTER_BASE_DIR)/rtl.f,fdc_tb,$(COUNTER_BASE_DIR)/rtl.log); then \
+		echo "the counter run passes on the base RTL"; exit 1; fi
+	@$(call counter_failures,$(COUNTER_BASE_DIR)/rtl.log,base RTL)
+	@test -f $(COUNTER_BASE_BUILD)/flow/final.odb \
+		|| { echo "no layout database $(COUNTER_BASE_BUILD)/flow/final.odb"; exit 1; }
+	NETLIST_ODB=$(COUNTER_BASE_BUILD)/flow/final.odb NETLIST_OUT=$(COUNTER_BASE_DIR)/fdc.v \
+		$(call run_layout,flow/netlist.tcl,$(COUNTER_BASE_DIR)/netlist.log)
+	printf '%s\n' $(CELL_MODELS) $(COUNTER_BASE_MODELS) $(COUNTER_BASE_DIR)/fdc.v $(CHANGED_DIR)/tb/fdc_tb.sv \
+		+test=counters > $(COUNTER_BASE_DIR)/routed.f
+	@if $(call run_gate_simulation,$(COUNTER_BASE_DIR)/routed.f,fdc_tb,$(COUNTER_BASE_DIR)/routed.log,rtl); then \
+		echo "the counter run passes on the base routed netlist"; exit 1; fi
+	@$(call counter_failures,$(COUNTER_BASE_DIR)/routed.log,base routed netlist)
+	@echo "the counter run failed on the base RTL and on its routed netlist, as it should"

@@ -184,14 +184,29 @@ verdict routing_layers [expr {$top_signal <= 7 && [llength $above] == 0 && [dict
 
 # SCAN CHAINS
 # Buffers and inverters from repair, clock inverters among them, may stand anywhere between a scan output and
-# the next scan input, and each chain leaves through an AND with scan_mode.
+# the next scan input, and each chain leaves through an AND with scan_mode, which repair may buffer too.
+proc from_scan_mode {net} {
+    for {set steps 0} {$net ne "NULL" && $steps < 50} {incr steps} {
+        if {[$net getName] eq "scan_mode"} {
+            return 1
+        }
+        set source NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                set source [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        set net $source
+    }
+    return 0
+}
 proc buffered_nets {net} {
     set found [list $net]
     for {set i 0} {$i < [llength $found]} {incr i} {
         foreach iterm [[lindex $found $i] getITerms] {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            set gate_ok [expr {[string match AND2* $master] && [[[$inst findITerm B] getNet] getName] eq "scan_mode" \
+            set gate_ok [expr {[string match AND2* $master] && [from_scan_mode [[$inst findITerm B] getNet]] \
                 && [[$iterm getMTerm] getName] eq "A"}]
             if {[$iterm isInputSignal] && ([regexp {^(BUF|INV|HB|CKINV)} $master] || $gate_ok)} {
                 set out [[$inst findITerm Y] getNet]

@@ -43,39 +43,78 @@ step unit_csr bash tests/unit/csr/run.sh
 step unit_top bash tests/unit/top/run.sh
 step unit_mutants bash tests/mutants/run.sh
 
+# CHANGED SOURCES
+# The read-to-clear counters as a patch on the release's RTL and tests, with the CSR bench on the copy
+step changed_sources make changed
+step unit_csr_changed env RTL_DIR="$PWD/build/changed/rtl" bash build/changed/tests/unit/csr/run.sh
+
 # SIGN-OFF ON THE SOURCES
 step signoff_lock signoff lock
-step signoff_function signoff run signoff/fdc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+step signoff_function_base signoff run signoff/fdc_base.toml --only lock,design,bench,coverage,mutants \
+    --out build/base/signoff/ci_function
+step signoff_function signoff run signoff/fdc.toml --only lock,design,bench,coverage,mutants --out build/eco/signoff/ci_function
 step signoff_function_p8 signoff run signoff/fdc_p8.toml --only lock,design,bench,coverage,mutants \
     --out build/p8/signoff/ci_function
 
-# FLOW AT FULL SIZE
-step flow_route make THREADS="$threads" final views
-step early make THREADS="$threads" early
-step route_gate make route-gate
-step test_route_gate make test-route-gate
-step check_floorplan make check-floorplan
-step check_floorplan_final make check-floorplan-final
-step test_check_floorplan make test-check-floorplan
-step check_2048 make check-2048
-step test_check_2048 make test-check-2048
-step check_clock_tree make check-clock-tree
-step test_check_clock_tree make test-check-clock-tree
-step check_slvt make check-slvt
-step test_check_slvt make test-check-slvt
-step check_bump_feeds make check-bump-feeds
-step test_check_bump_feeds make test-check-bump-feeds
-step test_scan_def make test-scan-def
-step test_check_handoff make test-check-handoff
+# BASE AT P = 6
+# The release's RTL with spares, rebuilt to the bytes of its sign-off
+base() {
+    make CONFIG=fdc_base THREADS="$threads" "$@"
+}
+step base_flow_route base final views
+step base_checksums base check-checksums
+step test_base_checksums base test-check-checksums
+step base_early base early
+step base_route_gate base route-gate
+step base_test_route_gate base test-route-gate
+step base_check_floorplan base check-floorplan
+step base_check_floorplan_final base check-floorplan-final
+step base_test_check_floorplan base test-check-floorplan
+step base_check_2048 base check-2048
+step base_test_check_2048 base test-check-2048
+step base_check_clock_tree base check-clock-tree
+step base_test_check_clock_tree base test-check-clock-tree
+step base_check_slvt base check-slvt
+step base_test_check_slvt base test-check-slvt
+step base_check_bump_feeds base check-bump-feeds
+step base_test_check_bump_feeds base test-check-bump-feeds
+step base_test_scan_def base test-scan-def
+step base_test_check_handoff base test-check-handoff
+step base_check_spares base check-spares
+step base_test_check_spares base test-check-spares
+step base_spare_distance base spare-distance
+step base_test_spare_distance base test-spare-distance
 
-# NETLIST CHECKS
-step scan_sim make THREADS=4 scan-sim
-step test_scan_sim make THREADS=4 test-scan-sim
-step four_state make four-state
-step four_state_routed make four-state-routed
-step test_four_state make test-four-state
-step equivalence make THREADS=4 equivalence
-step test_equivalence make THREADS=4 test-equivalence
+# NETLIST CHECKS OF THE BASE
+step base_scan_sim make CONFIG=fdc_base THREADS=4 scan-sim
+step base_test_scan_sim make CONFIG=fdc_base THREADS=4 test-scan-sim
+step base_four_state base four-state
+step base_four_state_routed base four-state-routed
+step base_test_four_state base test-four-state
+step base_equivalence make CONFIG=fdc_base THREADS=4 equivalence
+step base_test_equivalence make CONFIG=fdc_base THREADS=4 test-equivalence
+
+# METAL-ONLY ECO AT P = 6
+# The new RTL's netlist against the base's, the spare patch, the ECO stage on a copy of the base's routed block,
+# and the frozen figures
+eco() {
+    make CONFIG=fdc THREADS="$threads" "$@"
+}
+step eco_cones eco eco-cones
+step test_eco_cones eco test-eco-cones
+step check_eco_map eco check-eco-map
+step eco_flow eco final views
+step eco_base_untouched base check-checksums
+step eco_frozen signoff run signoff/fdc.toml --only frozen --out build/eco/signoff/ci_frozen
+step eco_route_gate eco route-gate
+step eco_check_spares eco check-spares
+step eco_check_clock_tree eco check-clock-tree
+step eco_check_slvt eco check-slvt
+step eco_counters_on_base eco counters-on-base
+step eco_scan_sim make CONFIG=fdc THREADS=4 scan-sim
+step eco_four_state eco four-state
+step eco_four_state_routed eco four-state-routed
+step eco_equivalence make CONFIG=fdc THREADS=4 equivalence
 
 # DERIVATIVE AT P = 8
 p8() {
@@ -90,6 +129,8 @@ step p8_check_2048 p8 check-2048
 step p8_check_clock_tree p8 check-clock-tree
 step p8_check_slvt p8 check-slvt
 step p8_check_bump_feeds p8 check-bump-feeds
+step p8_check_spares p8 check-spares
+step p8_spare_distance p8 spare-distance
 step p8_scan_sim make CONFIG=fdc_p8 THREADS=4 scan-sim
 step p8_four_state p8 four-state
 step p8_four_state_routed p8 four-state-routed

@@ -32,6 +32,17 @@ def main():
         # The header's default stands where the design description sets no lane count.
         default = re.search(r"`define\s+FDC_PARTITIONS\s+(\d+)", HEADER.read_text())
         print(given.get("FDC_PARTITIONS") or default.group(1))
+    elif key == "bumps":
+        print(next((path for path in config["include"] if path.endswith("_bumps.toml")), ""))
+    elif key == "base_build":
+        print(config["vars"].get("base", ""))
+    elif key == "base_config":
+        # The configuration whose build folder is this one's base
+        base = config["vars"].get("base")
+        names = [path.stem for path in sorted(Path("signoff").glob("*.toml"))
+                 if not path.name.endswith((".limits.toml", "_bumps.toml")) and base
+                 and tomllib.loads(path.read_text()).get("vars", {}).get("build") == base]
+        print(names[0] if names else "")
     else:
         sys.exit(f"config_value: unknown key {key}")
 

@@ -9,6 +9,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICGx*DC_ASA
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# SPARES
+source flow/spares.tcl
+
 # REPAIR
 estimate_parasitics -placement
 buffer_ports

@@ -92,7 +92,24 @@ foreach inst [$block getInsts] {
 }
 
 # CHAINS
-# A chain leaves through an AND with scan_mode and one or more buffers to its scan_out port.
+# A chain leaves through an AND with scan_mode, which repair may buffer, and one or more buffers to its
+# scan_out port.
+proc from_scan_mode {net} {
+    for {set steps 0} {$net ne "NULL" && $steps < 50} {incr steps} {
+        if {$net eq $::scan_mode} {
+            return 1
+        }
+        set source NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                set source [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        set net $source
+    }
+    return 0
+}
+
 set chains {}
 set placed {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -129,7 +146,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         } elseif {[regexp {^(INV|CKINV)} $cell]} {
             set net [[$gate findITerm A] getNet]
             set parity [expr {!$parity}]
-        } elseif {[string match AND2* $cell] && [[$gate findITerm B] getNet] eq $scan_mode} {
+        } elseif {[string match AND2* $cell] && [from_scan_mode [[$gate findITerm B] getNet]]} {
             break
         } else {
             fail "$stop: driven by $cell [$gate getName], not by the scan_mode gate"

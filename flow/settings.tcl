@@ -34,6 +34,30 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 D
 set place_density 0.70
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICGx*DC_ASAP7*}
 
+# SPARES
+# Clusters of spare cells for metal fixes of the control logic, put in after global placement and fixed there. A
+# control fix is mostly a gate or two in a decode or an enable, an inversion, a select between two values, a
+# compare bit or one more register stage. Every cluster holds the basic mix, and every other one, as on a
+# chessboard, the full mix too. The library has no MUX2, so a select is the full mix's AO22 with its second
+# inverter on the select line.
+set spare_basic {INVx2 BUFx2 NAND2x1 NOR2x1}
+set spare_full {AOI21x1 OAI21x1 INVx2 XOR2x1 XNOR2x1 AO22x1 DFFHQNx1}
+# The lattice below gives 142 clusters of 1,391 spares at P = 6 and 176 clusters of 1,735 spares at P = 8, 1.5%
+# and 1.7% of the routed cells, ties included.
+set spare_share {0.01 0.02}           ;# spares over the cells of the global placement, which later grow by a tenth
+set spare_goal 15.0                   ;# um from any standard cell to a spare of each basic type
+set spare_reach 2.0                   ;# um allowed from a cluster's centre to a member, which lies 1.2 um away at most
+# No point lies farther than a / sqrt(2) from the nodes of a square lattice of pitch a, so the pitch is at most
+# sqrt(2) (15 - 2) = 18.4 um. The full mix sits on the chessboard's diagonals, a = 18 um apart.
+set spare_pitch 18.0
+set spare_cluster_width 1.6           ;# um, to fit the 2 um of rows in the narrowest channel at P = 8
+set spare_control_share 0.1           ;# of all u_csr and u_schedule cells in one square make it control field
+set spare_mouth_depth 5.0             ;# um either side of a channel's mouth kept free of clusters
+# At P = 8 a lattice row lies on the clock trunk's line along the band and a node on the tap. Kept 3.5 um off the
+# trunk's path, that row moves by less than a quarter pitch instead of dropping out. The tree's insertion moved by
+# up to 20 ps between clearances of 0 to 7 um, and 3.5 um left the most margin at P = 8.
+set spare_trunk_clearance 3.5         ;# um either side of the trunk's path, 0 for none
+
 # CORNERS
 set corners {SS FF}                   ;# timed and repaired together from the tree on
 set view_corners {SS TT FF}           ;# SPEF and timing views
@@ -60,6 +84,7 @@ set route_hold_margin 15              ;# ps; extraction took 7.5 ps of FF hold f
 set route_time_limit 3600             ;# s of detailed routing
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set eco_hold_margin 5                 ;# ps on extracted wires; a wider one pads thousands of ends that meet
+set eco_top_layer M4                  ;# a metal-only change is routed on M1 to M4, below the tree and the grid
 
 # CONFIGURATION
 # A derivative's own settings, where it has a file, follow the release's.

@@ -1,13 +1,21 @@
 include = ["signoff/fdc.limits.toml", "signoff/fdc_bumps.toml"]
-design = "design.json"
+design = "design_eco.json"
 
 [vars]
-build = "build"
+build = "build/eco"
+base = "build/base"
 
 [files]
 synth = "$build/synth/fdc.v"
 def = "$build/flow/final.def"
 gds = "$build/flow/final.gds"
+
+# The read-to-clear counters are a metal-only change of the signed-off base: spare cells take the new logic,
+# and only the nets whose pins changed are routed again, on M1 to M4. M5 and above and their vias are held.
+[frozen]
+start = "$base/flow/final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 [limits]
 # The limits plan 168,000 cells, twice the estimate, since synthesis settings alone move a count by half.
@@ -94,3 +102,20 @@ max = 0.380
 [[goal]]
 figure = "clock_skew_ns"
 max = 0.060
+
+# The change adds, removes, resizes and moves no cell, and leaves the clock tree as it was in the base.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0

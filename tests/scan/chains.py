@@ -19,6 +19,26 @@ class ChainError(Exception):
 
 
 # Back from a net through buffers and inverters to a scan flop or a scan input
+def from_scan_mode(netlist, driven, net):
+    """True where the net is scan_mode, or repair's buffers of it."""
+    for _ in range(50):
+        if net == "scan_mode":
+            return True
+        if net not in driven:
+            return False
+        kind, where, pin = driven[net]
+        if kind == "alias":
+            net = where
+            continue
+        if kind != "instance" and kind != "cell":
+            return False
+        cell, name, pins = netlist.instances[where]
+        if not BUFFER.match(cell):
+            return False
+        net = pins["A"]
+    return False
+
+
 def source_of(netlist, driven, net, start):
     inverted = 0
     seen = set()
@@ -42,7 +62,7 @@ def source_of(netlist, driven, net, start):
         elif INVERTER.match(cell):
             net = pins["A"]
             inverted ^= 1
-        elif AND_GATE.match(cell) and pins.get("B") == "scan_mode":
+        elif AND_GATE.match(cell) and from_scan_mode(netlist, driven, pins.get("B")):
             net = pins["A"]
         elif SCAN_FLOP.match(cell) and pin == "QN":
             if not RISING_SCAN_FLOP.match(cell):
