@@ -16,7 +16,9 @@ multiplied in P lanes and summed per bin. P is the parameter ``PARTITIONS``,
 planned at 6 (384 taps, 4.4 us of tail) and legal from 2 to 8. Release 1.0
 is built at P = 6, and a derivative at P = 8 (512 taps, 5.9 us) is built
 from the same RTL under a configuration of its own. The section on the
-derivative gives what changes with P.
+derivative gives what changes with P. Release 1.2 adds spare cells to both
+and read-to-clear counters, made at P = 6 as a metal-only change of a
+signed-off base (last section).
 
 What is seen at the ports and registers is in the interface document. This
 document gives the schedule, the arithmetic, the units and memories, the
@@ -826,3 +828,119 @@ macros. On the routed block with the final grid the project's check reads
 and 60 ps), and sign-off reads 352.5 ps and 46.4 ps over the registers
 (run 019). The first pass, whose placement differed, read 350.3 ps (run
 018), so the tree of the taller die keeps about 12 to 30 ps of the 380 ps.
+
+Release 1.2: spare cells and a metal-only change
+------------------------------------------------
+
+A block that has been taped out must take a late change of function in its
+metal layers only. Release 1.2 puts spare cells into the base layers of both
+configurations, signs off that base at P = 6 with the release's RTL, and then
+makes one change of function at P = 6 as a metal-only ECO on it. The
+derivative at P = 8 has not been taped out, so it takes the changed RTL with
+its spares through the normal flow.
+
+=================  ==========================  ============================  ==============  ====================
+Design             Configuration               RTL                           Build folder    Layout
+=================  ==========================  ============================  ==============  ====================
+Base, P = 6        ``signoff/fdc_base.toml``   release (``rtl/``)            ``build/base``  normal flow, spares
+Release, P = 6     ``signoff/fdc.toml``        changed (``build/changed``)   ``build/eco``   base, metal-only ECO
+Derivative, P = 8  ``signoff/fdc_p8.toml``     changed (``build/changed``)   ``build/p8``    normal flow, spares
+=================  ==========================  ============================  ==============  ====================
+
+The change makes ``SYNC_ERRORS``, ``EMPTY_CYCLES``, ``RELOCKS`` and
+``SWAPS_IGNORED`` clear on a read as well as on a write, and an event in the
+cycle of a clear is counted (see the interface document). Before it, every
+event between software's read and its clearing write was lost.
+
+Spare cells
+^^^^^^^^^^^
+
+A control fix is mostly a gate or two in a decode or an enable, an
+inversion, a select between two values, a compare bit or one more register
+stage. Each cluster therefore holds INV, BUF, NAND2 and NOR2 with its own
+TIELO and TIEHI, and every other cluster, as on a chessboard, also holds
+AOI21, OAI21, a second INV, XOR2, XNOR2, AO22 and a flip-flop. The library
+has no MUX2, so a select is the AO22 with the second inverter on the select
+line. Every spare is LVT at x1 or larger.
+
+No point lies farther than a / sqrt(2) from the nodes of a square lattice of
+pitch a. With 2 um allowed from a cluster's centre to its farthest member
+(1.2 um in fact), a 15 um goal gives a pitch of at most 18.4 um, and we use
+18 um. The full mix then lies within about 24 um. Clusters are added where
+channels or the gaps of the west field leave rows more than 13 um from one.
+A lattice square that holds at least a tenth of the ``u_csr`` and
+``u_schedule`` cells gets four full clusters at half the pitch. Clusters are
+kept out of the 5 um either side of every channel's mouth and out of the
+3.5 um either side of the clock trunk's path, and they are fixed once placed
+so that legalization cannot spread them along a channel.
+
+Inputs are tied (NAND2 and OAI21 high, the others low), outputs are open, and
+no spare is on a scan chain or the clock tree. Spare gates and their tie nets
+are dont_touch. Spare flip-flops are not, since a dont_touch flip-flop stops
+the tree builder, and their clock and data pins are tied low instead.
+``make check-spares`` compares the spares after placement, the tree and
+routing with the list that the insertion wrote, and fails on one removed,
+resized, clocked or untied. ``make spare-distance`` gives the nearest spare
+of each type from every standard cell.
+
+======================================  ==================  ==================
+Figure                                  P = 6               P = 8
+======================================  ==================  ==================
+Clusters (lattice, fill, control)       142 (116, 14, 12)   176 (134, 26, 16)
+Spares, share of the placed cells       1,391 (1.5%)        1,735 (1.7%)
+Nearest INV, BUF, NAND2, NOR2 (max)     12.9 um             12.9 um
+Nearest INV, BUF, NAND2, NOR2 (95%)     10.3 um             10.0 um
+Nearest full-mix type (max)             23.8 um             23.6 um
+Clock tree sinks                        15,201              16,699
+======================================  ==================  ==================
+
+At P = 8 the tree's insertion was 368.3 of 380 ps before the spares, and
+small changes of placement move it by tens of picoseconds, mostly where the
+tree builder shifts the trunk's tap and adds a level. With the spares fixed
+and kept 0, 3.5, 5 and 7 um off the trunk's path, the routed insertion was
+376.9, 361.5, 380.1 and 381.6 ps, so we keep 3.5 um, which leaves the most
+margin. The tree stage's estimate is read before routing (369.1 ps).
+Metal-only change at P = 6
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The change is kept as a patch, ``eco/read_clear.patch``, on the release's RTL
+and tests, so that ``rtl/``, ``tb/`` and ``tests/`` still build the base.
+``make changed`` applies it to a copy in ``build/changed``, which the ECO'd
+release and the derivative read. In the RTL the counter's clear is the access
+strobe without its write qualifier, and bit 0 loads the event on a clear. The
+clock gate opens on a read because its enable already holds the clear.
+
+The ECO is found and made in four steps:
+
+* ``make eco-cones`` synthesizes the new RTL and compares every register's
+  next state, with its clock gates' enables, against the base's synthesized
+  netlist on 8,192 random patterns. Exactly the 64 counter bits differ.
+* ``eco/read_clear.logic`` cuts each counter at its clear-or-reset net, the
+  AO21 of the register decode, the write-qualified strobe and the core reset.
+  A spare AO22 rebuilds that net from the decode, the strobe without its write
+  qualifier and the reset, and every sink of the old net moves to it, the
+  clock gates' enables among them. A NOR2 gives the event outside reset, and a
+  second AO22 adds it to bit 0's old next value. That is three spares a
+  counter, twelve in all. The same comparison with the logic patch applied to
+  the base's netlist finds no difference, and without the bit 0 gate of
+  ``SYNC_ERRORS`` it finds that bit (``make test-eco-cones``).
+* ``make eco-map`` places each gate on the free spare of its type nearest to
+  the pins that it joins, in the base's routed block, and writes the result as
+  ``eco/read_clear.eco``. The file is generated and committed, and
+  ``make check-eco-map`` fails when it is not current.
+* The stage ``metal-eco`` copies the base's routed block into its own build
+  folder, moves the pins that the patch names and nothing else, and routes
+  the nets whose pins changed. The router moves neighbouring wires to make
+  way, so every other net is held for that session as fixed special wiring.
+  A net that lost a pin is routed anew, and one that only gained a pin keeps
+  its wiring and gets a branch. New wire lies on M2 to M4. The routed nets are
+  spliced into the base's DEF, which keeps the fill, and the result is checked
+  for opens and router markers over the whole block, extracted and timed. No
+  repair and no placement runs.
+
+New wire lies on M2 to M4, and the masks that change are M1 to M4 and V1 to
+V3. The router routes anew a net that has wire above its top layer, so a net
+that only gains a pin can lose segments above M4; the stage's report of
+changed layers is read after every patch. The configuration
+``signoff/fdc.toml`` holds M5 to M9, V4 to V9 and the pad layer in its frozen
+section, with the base layers, placement, pins, pin order and outline.
