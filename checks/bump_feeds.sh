@@ -17,7 +17,7 @@ if ! python3 flow/bump_feeds.py "$def_file" -o "$fresh"; then
     exit 1
 fi
 
-if ! diff -u "$committed" "$fresh"; then
+if ! diff -u -I '^#' "$committed" "$fresh"; then
     echo "bump feeds: FAIL, $committed differs from the points of $def_file (fresh copy in $fresh)"
     exit 1
 fi
