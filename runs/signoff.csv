@@ -17,6 +17,24 @@ fdc,setup_slack_ns,0.055437
 fdc,synth_cells,77165
 fdc,timed_endpoints,66938
 fdc,wire_length_um,614775
+fdc_base,bench_latency_cycles,640
+fdc_base,bench_output_high_water,78
+fdc_base,bench_power_window_ns,96174.6
+fdc_base,bench_throughput_samples_per_cycle,1
+fdc_base,bench_window_high_water,121
+fdc_base,cell_area_um2,13860.2
+fdc_base,core_area_um2,69873.3
+fdc_base,die_area_um2,73348.9
+fdc_base,excepted_endpoints,304
+fdc_base,exceptions,12
+fdc_base,hold_slack_ns,0.003153
+fdc_base,max_delays_ns,10.714
+fdc_base,period_ns,0.714
+fdc_base,power_mw,230.699
+fdc_base,setup_slack_ns,0.055786
+fdc_base,synth_cells,77165
+fdc_base,timed_endpoints,66938
+fdc_base,wire_length_um,614814
 fdc_p8,bench_latency_cycles,640
 fdc_p8,bench_output_high_water,78
 fdc_p8,bench_power_window_ns,103937
