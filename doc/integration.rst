@@ -210,6 +210,27 @@ places both kinds of block must balance ``clk`` to each on its own. The
 drop figures rest on the macros' Liberty power and the specification's
 macro figures, as for the release.
 
+Release 1.2
+-----------
+
+Release 1.2 at P = 6 is the base layout of ``signoff/fdc_base.toml`` with
+the read-to-clear counters made in metal. ``make`` builds the base in
+``build/base``, applies the change to a copy of its routed block and writes
+the hand-off set under ``build/eco/handoff/``. The outline, pins, pin order,
+placement, base layers, M5 to M9 and the clock tree are those of the base.
+
+* Every block carries 1,391 spare cells at P = 6 and 1,735 at P = 8 in
+  clusters named ``spare_c*``, each with its own TIELO and TIEHI. A later
+  metal fix at the chip can take them. ``eco/read_clear.eco`` names the 12
+  that release 1.2 uses at P = 6.
+* The change of release 1.2 re-spins M1 to M4 and V1 to V3 only, against
+  the base (run 026).
+* The counters' access is RC/WC (interface document). Software that read a
+  counter and then cleared it by a write now loses nothing between the two,
+  and the clearing write may be left out.
+* At P = 8 the derivative takes the same change and spares through the
+  normal flow, so its layout differs from release 1.1.
+
 Not run
 -------
 
