@@ -474,7 +474,7 @@ bench-figures:
 
 # SIGNOFF_OPTIONS=--record renews runs/signoff.csv, for a new configuration or after a change that moves it.
 SIGNOFF_OPTIONS ?=
-signoff-run: $(FLOW_DIR)/final.gds views
+signoff-run: $(SYNTH_NETLIST) $(FLOW_DIR)/final.gds views
 	$(call run_signoff,$(SIGNOFF_OUT),$(SIGNOFF_OPTIONS))
 
 signoff-quick: $(ROUTED)
@@ -597,7 +597,7 @@ test-scan-sim: $(LAST_NETLIST) $(CELL_MODELS)
 
 # FOUR-STATE START
 # The RTL and the synthesized netlist, each from all-X registers and memories.
-four-state: $(CELL_MODELS)
+four-state: $(CELL_MODELS) $(if $(BASE_BUILD),$(SYNTH_NETLIST))
 	@test -f $(SYNTH_NETLIST) || { echo "no synthesized netlist $(SYNTH_NETLIST)"; exit 1; }
 	@mkdir -p $(DFT_DIR)/four_state
 	printf '%s\n' $(RTL_FILES) $(MACRO_MODELS) $(CLOCK_GATE_MODEL) $(SOURCE)tests/four_state/four_state_tb.sv \
