@@ -513,7 +513,7 @@ picture-routed: $(ROUTED)
 	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(REPORT_DIR)/routed.png PICTURE_HEAT_MAP= PICTURE_WIDTH=560 \
 		$(call run_viewer,flow/picture.tcl,$(REPORT_DIR)/picture_routed.log)
 	cp $(REPORT_DIR)/routed.png $(RUNS_PICTURE)
-	PICTURE_DEF=$(FLOW_DIR)/cts.def PICTURE_PNG=$(REPORT_DIR)/congestion.png \
+	PICTURE_DEF=$(if $(BASE_BUILD),$(BASE_FLOW),$(FLOW_DIR))/cts.def PICTURE_PNG=$(REPORT_DIR)/congestion.png \
 		PICTURE_HEAT_MAP="Estimated Congestion (RUDY)" PICTURE_WIDTH=900 \
 		$(call run_viewer,flow/picture.tcl,$(REPORT_DIR)/picture_congestion.log)
 

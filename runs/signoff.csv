@@ -4,19 +4,19 @@ fdc,bench_output_high_water,78
 fdc,bench_power_window_ns,96174.6
 fdc,bench_throughput_samples_per_cycle,1
 fdc,bench_window_high_water,121
-fdc,cell_area_um2,13667.2
+fdc,cell_area_um2,13860.2
 fdc,core_area_um2,69873.3
 fdc,die_area_um2,73348.9
 fdc,excepted_endpoints,304
 fdc,exceptions,12
-fdc,hold_slack_ns,0.007635
+fdc,hold_slack_ns,0.003758
 fdc,max_delays_ns,10.714
 fdc,period_ns,0.714
-fdc,power_mw,229.882
-fdc,setup_slack_ns,0.055437
-fdc,synth_cells,77165
+fdc,power_mw,230.699
+fdc,setup_slack_ns,0.055786
+fdc,synth_cells,77333
 fdc,timed_endpoints,66938
-fdc,wire_length_um,614775
+fdc,wire_length_um,615266
 fdc_base,bench_latency_cycles,640
 fdc_base,bench_output_high_water,78
 fdc_base,bench_power_window_ns,96174.6
@@ -40,16 +40,16 @@ fdc_p8,bench_output_high_water,78
 fdc_p8,bench_power_window_ns,103937
 fdc_p8,bench_throughput_samples_per_cycle,1
 fdc_p8,bench_window_high_water,121
-fdc_p8,cell_area_um2,15686.3
+fdc_p8,cell_area_um2,15881.2
 fdc_p8,core_area_um2,80932.3
 fdc_p8,die_area_um2,84669.4
 fdc_p8,excepted_endpoints,304
 fdc_p8,exceptions,12
-fdc_p8,hold_slack_ns,0.006337
+fdc_p8,hold_slack_ns,0.008296
 fdc_p8,max_delays_ns,10.714
 fdc_p8,period_ns,0.714
-fdc_p8,power_mw,269.977
-fdc_p8,setup_slack_ns,0.05331
-fdc_p8,synth_cells,85316
+fdc_p8,power_mw,270.144
+fdc_p8,setup_slack_ns,0.069379
+fdc_p8,synth_cells,85628
 fdc_p8,timed_endpoints,73930
-fdc_p8,wire_length_um,770639
+fdc_p8,wire_length_um,760368
