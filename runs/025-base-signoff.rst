@@ -30,7 +30,7 @@ release, ``build/base`` here). The check now leaves comment lines out
    bump feeds: PASS, signoff/fdc_bumps.toml equals the points of build/base/flow/final.def
    16 passed, 0 failed
    four-state: PASS
-   eqcheck last: exit 0 after 16 s: Verdict: EQUIVALENT
+   equivalence, routed netlist against the RTL: EQUIVALENT after 16 s
    check-spares: PASS 1391 of 1391 spares, 0 of them used, 284 tie nets, on build/base/flow/final.def
    spare-distance: PASS over 89843 cells, limit 15.0 um for INV, BUF, NAND2, NOR2
 

@@ -20,7 +20,7 @@ the ECO'd release's (run 026). Make ended with status 0.
    check-clock-tree: PASS SS insertion 361.5 ps (limit 380), skew 55.4 ps (limit 60), mean 319.2 ps over 16699 sinks, 32 on macros
    check-slvt: PASS 6.4 % SLVT, 6719 of 104447 cells (limit 35 %), 10383 fill and tap cells left out
    scan-def: PASS 16 chains, 16748 flops, lengths 83 to 1111, as stitched
-   eqcheck last: exit 0 after 32 s: Verdict: EQUIVALENT
+   equivalence, routed netlist against the RTL: EQUIVALENT after 32 s
    check-spares: PASS 1735 of 1735 spares, 0 of them used, 352 tie nets, on build/p8/flow/final.def
    spare-distance: PASS over 102712 cells, limit 15.0 um for INV, BUF, NAND2, NOR2
 
