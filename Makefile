@@ -238,7 +238,7 @@ VIEW_MODES := func shift
 VIEW_FILES := fdc.gds fdc.lef fdc.v fdc_scan.def fdc_scan.rpt $(addsuffix .sdc,$(addprefix fdc_,$(VIEW_MODES))) \
 	$(foreach corner,$(VIEW_CORNERS),fdc_$(corner).spef $(foreach mode,$(VIEW_MODES),fdc_$(mode)_$(corner).lib))
 $(eval $(call content_stamp,views,$(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(REPORT_DIR)/scan_chains.rpt \
-	flow/views.tcl flow/scan_def.tcl checks/handoff_text.sh $(SETTINGS) $(CONSTRAINTS),))
+	flow/views.tcl flow/scan_def.tcl flow/scan_mode.tcl checks/handoff_text.sh $(SETTINGS) $(CONSTRAINTS),))
 $(HANDOFF_DIR)/fdc.lef: $(STAMP_DIR)/views.sum
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/logs
 	for mode in $(VIEW_MODES); do \

@@ -185,21 +185,7 @@ verdict routing_layers [expr {$top_signal <= 7 && [llength $above] == 0 && [dict
 # SCAN CHAINS
 # Buffers and inverters from repair, clock inverters among them, may stand anywhere between a scan output and
 # the next scan input, and each chain leaves through an AND with scan_mode, which repair may buffer too.
-proc from_scan_mode {net} {
-    for {set steps 0} {$net ne "NULL" && $steps < 50} {incr steps} {
-        if {[$net getName] eq "scan_mode"} {
-            return 1
-        }
-        set source NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-                set source [[[$iterm getInst] findITerm A] getNet]
-            }
-        }
-        set net $source
-    }
-    return 0
-}
+source flow/scan_mode.tcl
 proc buffered_nets {net} {
     set found [list $net]
     for {set i 0} {$i < [llength $found]} {incr i} {

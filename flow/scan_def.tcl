@@ -94,21 +94,7 @@ foreach inst [$block getInsts] {
 # CHAINS
 # A chain leaves through an AND with scan_mode, which repair may buffer, and one or more buffers to its
 # scan_out port.
-proc from_scan_mode {net} {
-    for {set steps 0} {$net ne "NULL" && $steps < 50} {incr steps} {
-        if {$net eq $::scan_mode} {
-            return 1
-        }
-        set source NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-                set source [[[$iterm getInst] findITerm A] getNet]
-            }
-        }
-        set net $source
-    }
-    return 0
-}
+source flow/scan_mode.tcl
 
 set chains {}
 set placed {}
