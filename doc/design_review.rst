@@ -163,24 +163,24 @@ against the signed-off release, its flow and its tests before the work began.
      - Both design descriptions list the shared RTL, so once the RTL changes the base resynthesizes with the change, the cone comparison finds nothing and the base's checksums no longer match its sign-off. The ECO stage would write into the build folder that the base's configuration reads.
      - High
      - Three configurations and build folders: the base (``signoff/fdc_base.toml``, ``build/base``), the ECO'd release (``signoff/fdc.toml``, ``build/eco``) and the derivative (``signoff/fdc_p8.toml``, ``build/p8``). The change is a patch in ``eco/`` that make applies to a copy in ``build/changed``, so ``rtl/``, ``tb/`` and ``tests/`` keep the base's RTL and expectations. The ECO stage reads the base's routed block and writes only into ``build/eco``.
-     - ``make CONFIG=fdc_base check-checksums`` against ``runs/fdc_base.sha256``, in CI's clean checkout after the ECO stage has run
+     - ``make CONFIG=fdc_base check-checksums`` against ``runs/fdc_base.sha256`` in CI's clean checkout, after the patch was applied and the ECO stage had run (run 028)
    * - E2
      - The bench, the CSR unit bench, the four-state run and the specification expect the clear to win (the ``sync`` run's counter offset is the flag's plus 1, a read at saturation gives 0xFFFF twice, an increment meeting a clearing write reads 0).
      - High
      - The patch changes them for the ECO'd release and the derivative, and the base keeps them. The new ``counters`` run is not in the base's bench list. ``make counters-on-base`` runs it on the base's RTL and routed netlist and passes only when it fails on both.
-     - The CSR unit bench on the changed copy, the ``sync`` and ``counters`` runs in the bench and gate simulation of both new designs, and ``make counters-on-base``
+     - The CSR unit bench on the changed copy (238 cases), the ``sync`` and ``counters`` runs in the bench and gate simulation of both new designs (runs 026, 027), and ``make counters-on-base``, whose run fails on the base with ``SWAPS_IGNORED`` reading 2 after a clearing read (run 026)
    * - E3
      - A spare flip-flop marked dont_touch stops the tree builder (ODB-0370).
      - High
      - Spare gates are dont_touch. Spare flip-flops are left free with their clock pins tied low, and ``make check-spares`` counts every spare after placement, the tree and routing, and fails on one removed, resized or clocked.
-     - ``make cts`` in both configurations with 15,201 and 16,699 sinks, as before the spares
+     - ``make cts`` in both configurations with 15,201 and 16,699 sinks, as before the spares, and ``make check-spares`` after every stage (runs 024 to 027)
    * - E4
      - The existing ECO stage runs repair and legalization (run 008 added 78 hold buffers and changed 105 cells), and the router moves neighbouring wires and the clock trunks, so the frozen check would fail.
      - High
      - A metal-only stage of its own that moves only the pins that the patch names, keeps fill, runs no repair or placement, and holds every other net as fixed wiring while it routes the changed nets.
-     - The frozen figures read 0 cells added, removed, resized and moved, and the clock insertion and skew equal the base's
+     - The frozen figures read 0 cells added, removed, resized and moved and 38 nets routed again, M5 and above unchanged, and the clock insertion and skew equal the base's (run 026)
    * - E5
      - At P = 8 the clock insertion is 368.3 of 380 ps (377.4 ps at the tree stage), and a placement shift has moved it by 18 ps (run 019). Spares in the middle band could push it past 380 ps.
      - Medium
      - The spares are placed where the measured insertion stays within the limit, and the tree stage's estimate is read before routing.
-     - The P = 8 route with spares and ``make CONFIG=fdc_p8 check-clock-tree`` at SS
+     - The P = 8 route with spares and ``make CONFIG=fdc_p8 check-clock-tree`` at SS: 361.5 ps, the tree stage's estimate 369.1 ps (runs 024, 027)

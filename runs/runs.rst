@@ -36,9 +36,18 @@ Run  Stage reached    WNS SS     TNS       Hold FF       Overflow  DRC  Area um2
 021  sign-off, P 8    +53.3 ps   0         +6.3 ps       0         0    53,472     2763b51
 022  sign-off, P 8    +53.3 ps   0         +6.3 ps       0         0    53,472     d5f8426
 023  release, P 8     +53.3 ps   0         +6.3 ps                 0               d5f8426
+024  spares, route    +50.3 ps   0         +6.7 ps       0         0    46,017     59f9e5b
+025  sign-off, base   +55.8 ps   0         +3.2 ps       0         0    46,017     59f9e5b
+026  metal ECO, P 6   +55.8 ps   0         +3.8 ps       0         0    46,017     a18f158
+027  sign-off, P 8    +69.4 ps   0         +8.3 ps       0         0    53,667     5e49b47
+028  release 1.2      +55.8 ps   0         +3.8 ps                 0               a18f158
 ===  ===============  =========  ========  ============  ========  ===  =========  ===========
 
-Run 004's hold is that of ``func``; the flow's own view, with ``scan_en``
+Runs 024 to 028 are release 1.2: spares at both P (024, the P = 6 figures
+shown), the base at P = 6 (025), the read-to-clear counters as a metal-only
+ECO of that base (026), the derivative with spares and the changed RTL (027),
+and the release runs of both and CI (028, the P = 6 figures shown; P = 8 in
+its record). Run 004's hold is that of ``func``; the flow's own view, with ``scan_en``
 free, read +1.3 ps. Runs 016 to 019 are the derivative at P = 8, whose RTL is
 the release's with the lane count set by a define; run 018 failed on the
 static drop, which run 019's grid mends. Run 020 rebuilds release 1.0 at the
