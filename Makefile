@@ -164,7 +164,7 @@ BASE_FLOW := $(BASE_BUILD)/flow
 ECO_LOGIC := eco/read_clear.logic
 ECO_PATCH := eco/read_clear.eco
 ROUTED := $(if $(BASE_BUILD),$(FLOW_DIR)/metal_eco.odb,$(FLOW_DIR)/route.odb)
-.PHONY: base eco-cones test-eco-cones eco-map check-eco-map metal-eco
+.PHONY: base eco-cones test-eco-cones eco-map check-eco-map test-check-eco-map metal-eco
 
 ifneq ($(BASE_BUILD),)
 base:
@@ -220,6 +220,14 @@ check-eco-map: $(BASE_FLOW)/final.odb
 	ECO_LOGIC=$(ECO_LOGIC) ECO_PATCH=$(BUILD)/tmp/read_clear.eco ECO_BASE_ODB=$(BASE_FLOW)/final.odb \
 		$(call run_layout,flow/eco_map.tcl,$(BUILD)/tmp/eco_map.log)
 	diff -I '^#' $(ECO_PATCH) $(BUILD)/tmp/read_clear.eco && echo "check-eco-map: PASS, the committed patch is current"
+
+# A patch whose first gate names another spare must be found out of date.
+test-check-eco-map: $(BASE_FLOW)/final.odb
+	@mkdir -p $(BUILD)/tmp
+	sed '0,/^use /s/^use \([a-z_]*\) spare_c[0-9]*_/use \1 spare_c999_/' $(ECO_PATCH) > $(BUILD)/tmp/read_clear_other.eco
+	! cmp -s $(ECO_PATCH) $(BUILD)/tmp/read_clear_other.eco
+	! $(MAKE) --no-print-directory check-eco-map ECO_PATCH=$(BUILD)/tmp/read_clear_other.eco
+	@echo "check-eco-map failed on the patch with another spare, as it should"
 
 # GDS
 # final.def is the route's, or the ECO's once that has run.

@@ -103,6 +103,7 @@ eco() {
 step eco_cones eco eco-cones
 step test_eco_cones eco test-eco-cones
 step check_eco_map eco check-eco-map
+step test_check_eco_map eco test-check-eco-map
 step eco_flow eco final views
 step eco_base_untouched base check-checksums
 step eco_frozen signoff run signoff/fdc.toml --only frozen --out build/eco/signoff/ci_frozen
