@@ -47,3 +47,11 @@ and GDS with ``runs/fdc_base.sha256``: the base rebuilds to the bytes of its
 sign-off from the committed files after the RTL change. The run took about an
 hour against CI's aim of 30 minutes, since it now builds three designs and
 shared the machine.
+
+After the fixes of commits a18f158 to e818ed5 (the ECO'd release's sign-off
+target, the routed picture of a metal-only ECO and one shared scan_mode
+trace), ``.ci/run`` ran again on a clean clone of e818ed5 with an empty HOME
+and 6 threads, the ECO'd release's release run beside it for its first
+minutes: 75 steps passed, none failed, in 2,959 s. The step
+``test_check_eco_map``, added later in a17f821, was run on its own and failed
+its bad patch as it should.
