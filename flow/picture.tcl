@@ -1,11 +1,4 @@
-set kit_dir $::env(KIT_DIR)
-read_lef $kit_dir/lef/tech.lef
-read_lef $kit_dir/lef/cells_L.lef
-read_lef $kit_dir/lef/cells_SL.lef
-foreach lef [glob $kit_dir/lef/fake*.lef] {
-    read_lef $lef
-}
-read_def $::env(PICTURE_DEF)
+source flow/picture_layout.tcl
 
 # A heat map by name (Placement Density, RUDY for congestion from the placed nets), or none
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}]
