@@ -52,7 +52,7 @@
    end
 --- a/tb/fdc_tb.sv
 +++ b/tb/fdc_tb.sv
-@@ -244,6 +244,30 @@
+@@ -264,6 +264,30 @@
      end
    endtask
  
@@ -83,7 +83,7 @@
    function automatic logic [20:0] sequencer_word(input longint t, input longint base);
      sequencer_word = {1'b1, 4'((t - base) % 16), 16'($urandom)};
    endfunction
-@@ -362,6 +386,7 @@
+@@ -382,6 +406,7 @@
      word = stream_word(cycle);
      if (cycle == wrong_channel_cycle && word[20])
        word[19:16] = word[19:16] == 4'd5 ? 4'd6 : 4'd5;
@@ -91,7 +91,7 @@
      if (stream_mode == STREAM_PLAN && cycle >= plan_origin) begin
        track(cycle, word[20], word[19:16]);
        if (tracked_locked && word[20] && tracked_relocks == 0) begin
-@@ -828,8 +853,8 @@
+@@ -888,8 +913,8 @@
      first_kept_offset(1'b0, flag_offset);
      first_kept_offset(1'b1, counter_offset);
      wrong_channel_cycle = -1;
@@ -102,7 +102,7 @@
    endtask
  
    // Start at every phase. A first enable meets a window of sixteen channel-0
-@@ -904,7 +929,7 @@
+@@ -977,7 +1002,7 @@
    // write that clears SYNC_ERRORS or STATUS.SYNC_ERROR. The two writes take the
    // same path and the counter and the flag take the same sample, so the first
    // offset that leaves the flag set is the cycle where event and write meet,
@@ -111,7 +111,7 @@
    task automatic meet_sync_error(input bit counter, input int offset, output bit kept);
      logic [31:0] data;
      longint reference;
-@@ -1380,6 +1405,171 @@
+@@ -1463,6 +1488,193 @@
      check_register("EMPTY_CYCLES after clearing", EMPTY_CYCLES, 0);
    endtask
  
@@ -152,16 +152,40 @@
 +    settle_events();
 +  endtask
 +
++  // A re-lock event must fall off the stream's channel-0 phase. Calibrated edges that keep the same
++  // phase, as at a 16:1 clock ratio, never find one, so after PHASE_TRIES edges the stream moves by half
++  // a frame. The block locks to it again, and a read clears that re-lock from RELOCKS.
++  localparam int PHASE_TRIES = 8;
++
++  task automatic move_stream_phase();
++    logic [31:0] count;
++    longint moved;
++
++    event_count = 0;
++    sequencer_base = sequencer_base + 8;
++    moved = cycle;
++    wait_cycle(moved + 48);
++    wait_status(LOCKED, 1'b1);
++    read_register(RELOCKS, count);
++    check("RELOCKS after the stream moved by half a frame", count, 1);
++  endtask
++
 +  // The access is set up on the second edge after the calibrated one, so that the first stray
 +  // sample of a re-lock can go in 16 cycles ahead of the event.
 +  task automatic meet_counter(input event_kind_t kind, input bit write, input int offset,
 +                              output logic [31:0] returned, output logic [31:0] after);
 +    longint reference;
 +
-+    do begin
++    for (int attempt = 0; ; attempt++) begin
 +      wait_calibrated_edge();
 +      reference = edge_cycle + edge_pattern[1];
-+    end while (kind == EVENT_RELOCK && (reference + offset - sequencer_base) % 16 == 0);
++      if (kind != EVENT_RELOCK || (reference + offset - sequencer_base) % 16 != 0)
++        break;
++      if (attempt == 2 * PHASE_TRIES)
++        fail($sformatf("bench: no access puts a re-lock at offset %0d off the stream's channel-0 phase", offset));
++      if (attempt % PHASE_TRIES == PHASE_TRIES - 1)
++        move_stream_phase();
++    end
 +    event_kind = kind;
 +    event_cycle = reference + offset;
 +    event_count = 1;
@@ -229,9 +253,7 @@
 +    sequencer_base = cycle;
 +    stream_mode = STREAM_SEQUENCER;
 +    wait_status(LOCKED, 1'b1);
-+    do
-+      next_edge();
-+    while (!measure_edges());
++    find_clear_edge();
 +    calibrated_pattern = edge_pattern;
 +
 +    // ignored swaps
@@ -283,12 +305,12 @@
    // DISPATCH
    int seed = 1;
  
-@@ -1403,6 +1593,8 @@
-       "resets":         begin watchdog_ns = 300000; run_resets(); end
-       "reset_transfer": begin watchdog_ns = 300000; run_reset_transfer(); end
-       "apb_errors":     begin watchdog_ns = 200000; run_apb_errors(); end
-+      "counters":       begin watchdog_ns = 300000; run_counters(); end
-+      "registers":      begin watchdog_ns = 500000; run_apb_errors(); run_counters(); end
+@@ -1486,6 +1698,8 @@
+       "resets":         begin watchdog_edges = 38000; run_resets(); end
+       "reset_transfer": begin watchdog_edges = 20000; run_reset_transfer(); end
+       "apb_errors":     begin watchdog_edges = 12000; run_apb_errors(); end
++      "counters":       begin watchdog_edges = 22000; run_counters(); end
++      "registers":      begin watchdog_edges = 34000; run_apb_errors(); run_counters(); end
        default:          fail($sformatf("unknown test %s", test_name));
      endcase
  

@@ -34,7 +34,8 @@ module fdc_tb;
   localparam int RELEASE_P     = 6;     // its cases sit in tests/cases, other P in tests/cases/pN
   localparam int FIRST_OUTPUT  = 1648;
   localparam int FRAME         = 1024;
-  localparam int RESET_NS      = 50;
+  localparam int RESET_PCLK_CYCLES = 5;    // reset width, 50 ns of pclk
+  localparam int RESET_CORE_CYCLES = 70;   // and at least 70 core cycles
   localparam int MAX_LINES     = 16384;
   localparam int MAX_KERNEL    = 8192;
 
@@ -89,12 +90,18 @@ module fdc_tb;
   );
 
   // CLOCKS
-  // The APB clock starts at an odd femtosecond offset, so that its edges never
-  // coincide with a core clock edge whatever period is given. A passing run
-  // stops both clocks and ends when no event is left, because $finish would
-  // print a line of its own after BENCH PASS.
+  // pclk is asynchronous to the core: its period is 10 ns off by a small
+  // frequency offset, and its first edge comes at an odd femtosecond time.
+  // Every expectation below counts core cycles and pclk edges, so any core
+  // period and any ratio, 16:1 included, can be given. A passing run stops
+  // both clocks and ends when no event is left, because $finish would print a
+  // line of its own after BENCH PASS.
   bit  running = 1'b1;
   real period_ns = 0.7143;
+  real pclk_ns = 10.0;
+  real pclk_ppm = 40.0;
+  real pclk_phase_ns = 3.141593;
+  real pclk_period;             // APB period with its offset
   real clock_period;            // core period as simulated, after rounding
   real last_clk_edge;
   longint cycle = -1;           // index of the core cycle in progress
@@ -111,18 +118,23 @@ module fdc_tb;
   end
 
   initial begin
-    #3.141593;
+    void'($value$plusargs("pclk_ns=%f", pclk_ns));
+    void'($value$plusargs("pclk_ppm=%f", pclk_ppm));
+    void'($value$plusargs("pclk_phase_ns=%f", pclk_phase_ns));
+    pclk_period = pclk_ns * (1.0 + pclk_ppm * 1.0e-6);
+    $display("clocks: clk %0.4f ns, pclk %0.6f ns (%0.1f ppm off %0.3f ns), first pclk edge at %0.6f ns",
+             period_ns, pclk_period, pclk_ppm, pclk_ns, pclk_phase_ns);
+    #(pclk_phase_ns);
     while (running) begin
       pclk = 1'b1;
-      #5;
+      #(pclk_period / 2.0);
       pclk = 1'b0;
-      #5;
+      #(pclk_period / 2.0);
     end
   end
 
   // FAILURE AND CHECKS
   string test_name = "workload";
-  real   watchdog_ns = 100000.0;
 
   task automatic fail(input string reason);
     $display("BENCH FAIL %s", reason);
@@ -141,11 +153,19 @@ module fdc_tb;
     $display("check %s ok", what);
   endtask
 
+  // WATCHDOG
+  // A run may take up to watchdog_cycles core cycles of traffic and
+  // watchdog_edges pclk cycles of register accesses, so its bound follows
+  // both clocks.
+  longint watchdog_cycles = 100000;
+  longint watchdog_edges = 20000;
+
   initial begin
     while (running) begin
       #1000;
-      if ($realtime > watchdog_ns)
-        fail($sformatf("watchdog at %0.0f ns in %s", $realtime, test_name));
+      if ($realtime > watchdog_cycles * period_ns + watchdog_edges * pclk_period)
+        fail($sformatf("watchdog at %0.0f ns in %s (bound %0d core cycles and %0d pclk cycles)",
+                       $realtime, test_name, watchdog_cycles, watchdog_edges));
     end
   end
 
@@ -381,6 +401,8 @@ module fdc_tb;
   // while the slave is held in reset.
   int     apb_reset_edges;
   longint pclk_edges;
+  real    pclk_simulated;       // APB period as simulated, after rounding
+  real    last_pclk_edge;
   longint release_edge;         // pclk edge count when the last reset pulse ended
 
   // The registers start at random in a netlist, so the checks wait until the
@@ -389,6 +411,9 @@ module fdc_tb;
 
   always @(posedge pclk) begin
     pclk_edges++;
+    if (pclk_edges == 2)
+      pclk_simulated = $realtime - last_pclk_edge;
+    last_pclk_edge = $realtime;
     if (apb_reset_seen && !(apb_psel && apb_penable && apb_pready && !apb_pwrite) && apb_prdata != 0)
       fail($sformatf("apb_prdata 0x%0h outside a completing read at %0.1f ns", apb_prdata, $realtime));
     apb_reset_edges = presetn ? 0 : apb_reset_edges + 1;
@@ -573,6 +598,16 @@ module fdc_tb;
   endtask
 
   // RESETS
+  // A reset pulse lasts the given multiple of the specification's width in
+  // both clocks and ends 1 ns after a pclk edge, as it began.
+  task automatic hold_reset(input int multiple);
+    longint first_cycle = cycle;
+    repeat (RESET_PCLK_CYCLES * multiple) @(posedge pclk);
+    while (cycle < first_cycle + RESET_CORE_CYCLES * multiple)
+      @(posedge pclk);
+    #1;
+  endtask
+
   // Reset pins change 1 ns after a pclk edge, so an access started at the
   // release is sampled as setup by the next edge.
   task automatic power_up();
@@ -583,7 +618,7 @@ module fdc_tb;
     #0.5;
     rst_n = 1'b0;
     presetn = 1'b0;
-    #100;
+    hold_reset(2);
     next_edge();
     #0.5;
     rst_n = 1'b1;
@@ -610,10 +645,11 @@ module fdc_tb;
     end
     if (apb_side)
       presetn = 1'b0;
-    #(RESET_NS);
+    hold_reset(1);
     rst_n = 1'b1;
     presetn = 1'b1;
     release_edge = pclk_edges;
+    sweep_start_cycle = cycle;
   endtask
 
   // Returns at the moment an access must be issued to start in the given pclk
@@ -623,6 +659,31 @@ module fdc_tb;
       fail($sformatf("bench: pclk cycle %0d after the release has passed", number));
     while (pclk_edges < release_edge + number - 1)
       next_edge();
+  endtask
+
+  // SWEEP WINDOWS
+  // An access that must meet a sweep is followed by a STATUS read, which must
+  // reach the core within the 256 cycles of the sweep. The sweep is counted
+  // from the setup edge of the enable write or from the reset release, and
+  // both that start and the read cross to the core in the same few cycles.
+  localparam int SWEEP_CYCLES = 256;
+  localparam int SWEEP_MARGIN = 4;
+  longint sweep_start_cycle;
+
+  task automatic check_sweep_running(input string what);
+    logic [31:0] status;
+    read_status(status);
+    if (apb_setup_cycle - sweep_start_cycle > SWEEP_CYCLES - SWEEP_MARGIN)
+      fail($sformatf("bench: for %s the STATUS read was set up %0d core cycles into the %0d-cycle sweep",
+                     what, apb_setup_cycle - sweep_start_cycle, SWEEP_CYCLES));
+    $display("STATUS read for %s set up %0d core cycles into the sweep", what, apb_setup_cycle - sweep_start_cycle);
+    check(what, status[SWEEP], 1);
+  endtask
+
+  // Sets ENABLE and starts counting its sweep
+  task automatic enable_with_sweep();
+    write_register(CTRL, 32'h1);
+    sweep_start_cycle = apb_setup_cycle;
   endtask
 
   // COMMON STEPS
@@ -691,6 +752,7 @@ module fdc_tb;
   endtask
 
   // SWAP DURING THE RUN
+  localparam int KERNEL_WRITE_PCLK_CYCLES = 8;   // setup, access and up to 5 wait states, and one spare
   // The next set is loaded from the end of the enable sweep. The trace starts
   // once the writes left fit in the cycles before the request, so the last
   // writes meet live traffic and the request still falls in frame F - 1.
@@ -704,7 +766,7 @@ module fdc_tb;
     prepare("swap");
     if (swap_frame == 0)
       fail("case swap has no swap frame");
-    budget = int'((case_lock_line + FRAME * (swap_frame - 1)) * period_ns / 80.0);
+    budget = int'((case_lock_line + FRAME * (swap_frame - 1)) * clock_period / (KERNEL_WRITE_PCLK_CYCLES * pclk_simulated));
 
     kernel_writes_left = kernel_writes(1'b1);
     fork
@@ -821,9 +883,7 @@ module fdc_tb;
     check_register("RELOCKS after clearing", RELOCKS, 0);
 
     // sync error against its clearing writes
-    do
-      next_edge();
-    while (!measure_edges());
+    find_clear_edge();
     calibrated_pattern = edge_pattern;
     first_kept_offset(1'b0, flag_offset);
     first_kept_offset(1'b1, counter_offset);
@@ -842,18 +902,33 @@ module fdc_tb;
   longint sweep_delay;          // core cycles from the setup edge to the first cycle a lock can happen
 
   // Counts the core edges from the last pclk edge to each of the next four.
-  // Returns 0 where a pclk edge falls within 2% of a core period of a core edge.
+  // Returns 0 where one of those pclk edges falls within EDGE_GUARD_NS of a
+  // core edge. The simulation has no delays, so only edges in one time step
+  // race, and the guard need only cover rounding.
+  localparam real EDGE_GUARD_NS = 0.001;
+  localparam int  EDGE_SEARCH = 1000;
+
   function automatic bit measure_edges();
     real since = edge_time - edge_last_clk;
     for (int i = 1; i <= 4; i++) begin
-      real position = (since + 10.0 * i) / clock_period;
-      real fraction = position - $floor(position);
-      if (fraction < 0.02 || fraction > 0.98)
+      real position = (since + pclk_simulated * i) / clock_period;
+      real distance = (position - $floor(position)) * clock_period;
+      if (distance < EDGE_GUARD_NS || distance > clock_period - EDGE_GUARD_NS)
         return 1'b0;
       edge_pattern[i - 1] = int'($floor(position));
     end
     return 1'b1;
   endfunction
+
+  task automatic find_clear_edge();
+    for (int i = 0; i < EDGE_SEARCH; i++) begin
+      next_edge();
+      if (measure_edges())
+        return;
+    end
+    fail($sformatf("bench: in %0d pclk edges none is %0.3f ns clear of the core edges", EDGE_SEARCH,
+                   EDGE_GUARD_NS));
+  endtask
 
   task automatic wait_calibrated_edge();
     for (int i = 0; i < 5000; i++) begin
@@ -870,9 +945,7 @@ module fdc_tb;
     longint lock;
 
     for (int attempt = 0; attempt < 6; attempt++) begin
-      do
-        next_edge();
-      while (!measure_edges());
+      find_clear_edge();
       calibrated_pattern = edge_pattern;
       clear_tracking();
       check_mode = CHECK_OFF;
@@ -1008,10 +1081,17 @@ module fdc_tb;
     expect_refused("KERNEL_DATA write in the first cycle after rst_n rises", 1'b1, KERNEL_DATA, 32'h1234_5678);
     wait_release_cycle(4);
     expect_refused("KERNEL_DATA write during the kernel sweep", 1'b1, KERNEL_DATA, 32'h1234_5678);
-    expect_refused("KERNEL_DATA read during the kernel sweep", 1'b0, KERNEL_DATA);
-    read_status(status);
-    check("STATUS.SWEEP after the refused accesses", status[SWEEP], 1);
+    check_sweep_running("STATUS.SWEEP after the refused accesses");
     check_register("CTRL after the core reset", CTRL, 0);
+    wait_status(SWEEP, 1'b0);
+    check_register("KERNEL_ADDRESS after the refused accesses", KERNEL_ADDRESS, 0);
+
+    // Two accesses and a STATUS read take longer than a sweep at 1.6 GHz, so
+    // the read meets a sweep of its own.
+    assert_resets(1'b1, 1'b0);
+    wait_release_cycle(4);
+    expect_refused("KERNEL_DATA read during the kernel sweep", 1'b0, KERNEL_DATA);
+    check_sweep_running("STATUS.SWEEP after the refused accesses");
     wait_status(SWEEP, 1'b0);
     check_register("KERNEL_ADDRESS after the refused accesses", KERNEL_ADDRESS, 0);
 
@@ -1022,10 +1102,9 @@ module fdc_tb;
     check("STATUS.SWAP_PENDING right after the swap while disabled", status[SWAP_PENDING], 0);
 
     write_register(KERNEL_ADDRESS, 32'h0);
-    write_register(CTRL, 32'h1);
+    enable_with_sweep();
     expect_refused("KERNEL_DATA write right after the enable", 1'b1, KERNEL_DATA, 32'h1234_5678);
-    read_status(status);
-    check("STATUS.SWEEP after the enable", status[SWEEP], 1);
+    check_sweep_running("STATUS.SWEEP after the enable");
     wait_status(SWEEP, 1'b0);
     check_register("KERNEL_ADDRESS after the refused write", KERNEL_ADDRESS, 0);
 
@@ -1136,7 +1215,7 @@ module fdc_tb;
         end else begin
           presetn = 1'b0;
         end
-        #(RESET_NS);
+        hold_reset(1);
         rst_n = 1'b1;
         presetn = 1'b1;
         release_edge = pclk_edges;
@@ -1264,10 +1343,9 @@ module fdc_tb;
     write_register(CTRL, 32'h0);
 
     // disable during the sweep
-    write_register(CTRL, 32'h1);
+    enable_with_sweep();
     write_register(CTRL, 32'h0);
-    read_status(status);
-    check("STATUS.SWEEP after disabling during the sweep", status[SWEEP], 1);
+    check_sweep_running("STATUS.SWEEP after disabling during the sweep");
     check_register("CTRL after writing 0", CTRL, 0);
     sequencer_base = cycle;
     stream_mode = STREAM_SEQUENCER;
@@ -1309,13 +1387,18 @@ module fdc_tb;
     write_register(KERNEL_DATA, 32'h0BAD_F00D);
     check_register("KERNEL_ADDRESS after the last lane's last word", KERNEL_ADDRESS, (P << 10) & 32'h1FFF);
 
-    // kernel access during the enable sweep
+    // kernel access during the enable sweep, one access a sweep
     write_register(KERNEL_ADDRESS, 32'h0009);
-    write_register(CTRL, 32'h1);
+    enable_with_sweep();
     expect_refused("KERNEL_DATA write during the sweep", 1'b1, KERNEL_DATA, 32'h1);
+    check_sweep_running("STATUS.SWEEP");
+    check_register("KERNEL_ADDRESS after the refused sweep accesses", KERNEL_ADDRESS, 32'h0009);
+    wait_status(SWEEP, 1'b0);
+    write_register(CTRL, 32'h0);
+    wait_status(SWEEP, 1'b0);
+    enable_with_sweep();
     expect_refused("KERNEL_DATA read during the sweep", 1'b0, KERNEL_DATA);
-    read_status(status);
-    check("STATUS.SWEEP", status[SWEEP], 1);
+    check_sweep_running("STATUS.SWEEP");
     check_register("KERNEL_ADDRESS after the refused sweep accesses", KERNEL_ADDRESS, 32'h0009);
     wait_status(SWEEP, 1'b0);
 
@@ -1391,23 +1474,24 @@ module fdc_tb;
     void'($urandom(seed));
 
     case (test_name)
-      "workload":       begin watchdog_ns = 200000; run_case("workload"); end
-      "phases":         begin watchdog_ns = 300000; run_phases(); end
-      "review":         begin watchdog_ns = 200000; run_case("review"); end
-      "last_lane":      begin watchdog_ns = 200000; run_case("last_lane"); end
-      "swap":           begin watchdog_ns = 200000; run_swap(); end
-      "start":          begin watchdog_ns = 200000; run_start(); end
-      "relock":         begin watchdog_ns = 200000; run_case("relock"); end
-      "relock_late":    begin watchdog_ns = 200000; run_case("relock_late"); end
-      "sync":           begin watchdog_ns = 200000; run_sync(); end
-      "resets":         begin watchdog_ns = 300000; run_resets(); end
-      "reset_transfer": begin watchdog_ns = 300000; run_reset_transfer(); end
-      "apb_errors":     begin watchdog_ns = 200000; run_apb_errors(); end
+      "workload":       begin watchdog_edges = 20000; run_case("workload"); end
+      "phases":         begin watchdog_edges = 25000; run_phases(); end
+      "review":         begin watchdog_edges = 30000; run_case("review"); end
+      "last_lane":      begin watchdog_edges = 25000; run_case("last_lane"); end
+      "swap":           begin watchdog_edges = 20000; run_swap(); end
+      "start":          begin watchdog_edges = 20000; run_start(); end
+      "relock":         begin watchdog_edges = 20000; run_case("relock"); end
+      "relock_late":    begin watchdog_edges = 20000; run_case("relock_late"); end
+      "sync":           begin watchdog_edges = 22000; run_sync(); end
+      "resets":         begin watchdog_edges = 38000; run_resets(); end
+      "reset_transfer": begin watchdog_edges = 20000; run_reset_transfer(); end
+      "apb_errors":     begin watchdog_edges = 12000; run_apb_errors(); end
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
 
     if (mismatches != 0)
       fail($sformatf("%0d output mismatches", mismatches));
+    $display("run %s took %0d core cycles and %0d pclk cycles", test_name, cycle, pclk_edges);
     running = 1'b0;
     $display("BENCH PASS");
   end
