@@ -19,6 +19,11 @@ FULL_SCALE = 32767
 KERNEL_LINE_LIMIT = 2000
 NEXT_LINE_LIMIT = 40        # loaded over APB during the run, before frame F - 1 ends
 
+# In all_lanes bits 0 to 3 of every lane's full-scale products, real and imaginary, must each move this
+# many checked bin sums. Without the trims none move, because bits 0 to 6 of a lone product never
+# change its rounding.
+LANE_MOVED_SUMS = 12
+
 
 class Case:
     def __init__(self, name, length, partitions):
@@ -32,6 +37,7 @@ class Case:
         self.lock = None
         self.relock = None
         self.counts = (0, 0, 0)    # sync errors, empty cycles, re-locks
+        self.checked_blocks = None  # per pair, the block whose bin sums sit on their rounding boundary
 
     def kernels(self):
         return (model.kernel_set(self.taps, self.partitions), model.kernel_set(self.next_taps, self.partitions))
@@ -128,10 +134,10 @@ def bump_taps(lane, gain, partitions):
     return taps
 
 
-def last_lane_taps(rng, partitions):
-    """A unit impulse at a random tap of the last lane, so every bin of that lane is full scale."""
+def impulse_taps(rng, lane, partitions):
+    """A unit impulse at a random tap of one lane, so every bin of that lane is full scale."""
     taps = np.zeros(partitions * model.BLOCK)
-    taps[(partitions - 1) * model.BLOCK + rng.integers(0, model.BLOCK)] = rng.choice([-1, 1]) * FULL_SCALE / model.KERNEL_SCALE
+    taps[lane * model.BLOCK + rng.integers(0, model.BLOCK)] = rng.choice([-1, 1]) * FULL_SCALE / model.KERNEL_SCALE
     return taps
 
 
@@ -312,13 +318,14 @@ def last_lane(partitions):
     lock = 4
     length = lock + model.FIRST_OUTPUT + CHANNELS * (partitions * model.BLOCK + (model.PAIRS - 1) * model.PAIR_STAGGER)
     case = Case("last_lane", length, partitions)
+    case.checked_blocks = [partitions - 1] * model.PAIRS
     rng = np.random.default_rng(1008)
     last = partitions - 1
 
     # Inputs stay below full scale because the trim filters add up to about 300 LSB, and a
     # saturated output would hide a changed product bit.
     signals = periodic_squares(rng, length // CHANNELS + 1, 32000)
-    case.taps = [last_lane_taps(rng, partitions) for _ in range(CHANNELS)]
+    case.taps = [impulse_taps(rng, partitions - 1, partitions) for _ in range(CHANNELS)]
     full = model.kernel_set(case.taps, partitions)[last]
     half_lsb = 1 << (arith.SUM_SHIFT - 1)
 
@@ -348,12 +355,62 @@ def last_lane(partitions):
     return case
 
 
+def full_lanes(partitions):
+    """Lane of each pair's full-scale impulse, the last lane on pair 1 and lanes P - 2 downwards in turn on pairs 0, 2, 3 and onwards."""
+    lanes = [partitions - 1] * model.PAIRS
+    for index, j in enumerate([0] + list(range(2, model.PAIRS))):
+        lanes[j] = (partitions - 2 - index) % (partitions - 1)
+    return lanes
+
+
+def all_lanes(partitions):
+    # Lane P - 1 meets its first non-zero spectrum in block P - 2 of pair 1, whose block -1 window
+    # holds the pair's first eight samples. The run ends with that block, so pair 0 is checked in
+    # block P - 2 as well and pairs 2 to 7 in block P - 3, the last block they complete.
+    lock = 1
+    length = lock + model.FIRST_OUTPUT + CHANNELS * (model.PAIR_STAGGER + (partitions - 1) * model.BLOCK)
+    case = Case("all_lanes", length, partitions)
+    case.checked_blocks = [partitions - 2 if j < 2 else partitions - 3 for j in range(model.PAIRS)]
+    rng = np.random.default_rng(1009)
+    signals = periodic_squares(rng, length // CHANNELS + 1, 32000)
+    lanes = full_lanes(partitions)
+    case.taps = [impulse_taps(rng, lanes[c // 2], partitions) for c in range(CHANNELS)]
+    full = model.kernel_set(case.taps, partitions)
+    half_lsb = 1 << (arith.SUM_SHIFT - 1)
+
+    # The trims work as in last_lane, on the checked block of each pair, and must sit in a lane
+    # below the block number to meet the steady spectrum. They never share the full-scale lane,
+    # because a lone product trimmed onto the boundary has its low bits fixed at 0 or 1.
+    for j, block in enumerate(case.checked_blocks):
+        spectra = [model.pair_spectra(signals[2 * j], signals[2 * j + 1], model.PAIR_STAGGER * j + model.BLOCK * (block - p - 1))
+                   for p in range(partitions)]
+        for side in range(2):
+            c = 2 * j + side
+            trim_lane = c % block if c % block != lanes[j] else (c + 1) % block
+            words = np.zeros(model.BLOCK // 2 + 1, dtype=complex)
+            for k in range(0, model.SLOTS, 2):
+                products = [arith.product(spectra[p][side][k], full[p][c][k], k) for p in range(partitions)]
+                rest = (sum(real for real, _ in products), sum(imag for _, imag in products))
+                real, imag = trim_word(spectra[trim_lane][side][k], rest, k, half_lsb - side)
+                if k == 0:
+                    words[0] = real
+                    words[-1] = imag
+                else:
+                    words[k // 2] = complex(real, imag)
+            case.taps[c][trim_lane * model.BLOCK:(trim_lane + 1) * model.BLOCK] += np.fft.irfft(words, model.BLOCK) / model.KERNEL_SCALE
+
+    place_stream(case, lock, signals)
+    return case
+
+
 CASES = [workload, short, review, swap, relock, relock_late, sync]
 
 
 def builders(partitions):
-    # The release keeps the cases it was signed off with.
-    return CASES + [last_lane] if partitions == DERIVATIVE_PARTITIONS else CASES
+    # The release keeps the cases it was signed off with and adds all_lanes, which needs P of 5 or more.
+    if partitions == DERIVATIVE_PARTITIONS:
+        return CASES + [last_lane, all_lanes]
+    return CASES + [all_lanes] if partitions >= 5 else CASES
 
 
 # FILES
@@ -381,29 +438,50 @@ def check_coverage(case, first_words, next_words):
     return problems
 
 
-def moved_sums(case, samples):
-    """Bin sums of block P - 1 that move when bit 0 of the last lane's real product is inverted."""
+def checked_products(case, samples):
+    """Products and kernel words of every lane in the checked block of each pair, per channel and slot."""
     kernels = case.kernels()[0]
-    last = case.partitions - 1
-    moved = 0
-    for j in range(model.PAIRS):
-        spectra = [model.pair_spectra(samples[2 * j], samples[2 * j + 1], model.PAIR_STAGGER * j + model.BLOCK * (last - p - 1))
+    rows = []
+    for j, block in enumerate(case.checked_blocks):
+        spectra = [model.pair_spectra(samples[2 * j], samples[2 * j + 1], model.PAIR_STAGGER * j + model.BLOCK * (block - p - 1))
                    for p in range(case.partitions)]
         for side in range(2):
-            for k in range(model.SLOTS):
-                products = [arith.product(spectra[p][side][k], kernels[p][2 * j + side][k], k) for p in range(case.partitions)]
-                inverted = products[:last] + [(products[last][0] ^ 1, products[last][1])]
-                moved += arith.bin_sum(products) != arith.bin_sum(inverted)
+            c = 2 * j + side
+            rows.append([([arith.product(spectra[p][side][k], kernels[p][c][k], k) for p in range(case.partitions)],
+                          [kernels[p][c][k] for p in range(case.partitions)]) for k in range(model.SLOTS)])
+    return rows
+
+
+def moved_sums(rows, lane, bit, half=0, smallest=1):
+    """Checked bin sums that move when one bit of a lane's real (half 0) or imaginary product is inverted."""
+    moved = 0
+    for channel in rows:
+        for products, words in channel:
+            # Only kernel words with a half of at least smallest in magnitude count.
+            if max(abs(words[lane][0]), abs(words[lane][1])) < smallest:
+                continue
+            word = list(products[lane])
+            word[half] ^= 1 << bit
+            inverted = products[:lane] + [tuple(word)] + products[lane + 1:]
+            moved += arith.bin_sum(products) != arith.bin_sum(inverted)
     return moved
 
 
 def check_result(case, result):
     problems = []
     if case.name == "last_lane":
-        moved = moved_sums(case, result.samples[0])
+        moved = moved_sums(checked_products(case, result.samples[0]), case.partitions - 1, 0)
         if moved < CHANNELS * model.SLOTS // 8:
             problems.append(f"bit 0 of lane {case.partitions - 1} moves only {moved} bin sums of block {case.partitions - 1}")
-    if case.name in ("workload", "last_lane"):
+    if case.name == "all_lanes":
+        products = checked_products(case, result.samples[0])
+        for lane in range(case.partitions):
+            for bit in range(4):
+                for half, part in enumerate(("real", "imaginary")):
+                    moved = moved_sums(products, lane, bit, half, FULL_SCALE // 2)
+                    if moved < LANE_MOVED_SUMS:
+                        problems.append(f"bit {bit} of lane {lane}'s {part} product moves only {moved} checked bin sums")
+    if case.name in ("workload", "last_lane", "all_lanes"):
         for c in range(CHANNELS):
             if not any(out[2] for out in result.outputs if out[0] and out[1] == c):
                 problems.append(f"channel {c} output is all zero")

@@ -854,6 +854,7 @@ module fdc_tb;
     if (name == "workload")
       report_figures();
     check_counters();
+    stream_mode = STREAM_IDLE;
   endtask
 
   task automatic run_sync();
@@ -1476,7 +1477,7 @@ module fdc_tb;
     case (test_name)
       "workload":       begin watchdog_edges = 20000; run_case("workload"); end
       "phases":         begin watchdog_edges = 25000; run_phases(); end
-      "review":         begin watchdog_edges = 30000; run_case("review"); end
+      "review":         begin watchdog_edges = 45000; run_case("review"); run_case("all_lanes"); end
       "last_lane":      begin watchdog_edges = 25000; run_case("last_lane"); end
       "swap":           begin watchdog_edges = 20000; run_swap(); end
       "start":          begin watchdog_edges = 20000; run_start(); end
