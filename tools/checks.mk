@@ -19,3 +19,13 @@ write_reference = $(SYNTHESIS) ref --top fdc $(addprefix --lib ,$(2)) -o $(1) --
 	|| { tail -20 $(3); exit 1; }
 # $(call run_equivalence,WORK_DIR,CANDIDATE_NAME,equal|different,LIBERTY)
 run_equivalence = tools/eqcheck_run.sh $(1) $(2) $(3) $(EQUIVALENCE_BUDGET) $(THREADS) $(4)
+
+# BENCH BUILD
+# The simulator's verilate takes Verilator's options and builds the block bench in about a second. Verilator
+# itself needs 40 s to 5 minutes, most of it on the bench's test sequence, one coroutine of 8 MB of C++.
+# The bench takes Verilator's run-time plusargs, so the seed is given as sign-off gives it.
+# $(call build_bench,FILE_LIST,TOP,BUILD_DIR,LOG), which leaves the bench in BUILD_DIR/bench
+build_bench = rm -rf $(3) && $(SIMULATOR) verilate --binary --timing --top-module $(2) -f $(1) $(addprefix -D,$(DEFINES)) \
+	--timescale 1ns/1ps --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style --Mdir $(3) -o bench \
+	-j $(THREADS) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+BENCH_SEED := +verilator+seed+1
