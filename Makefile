@@ -769,3 +769,61 @@ counters-on-base: $(CHANGED_DIR)/applied $(CELL_MODELS)
 		echo "the counter run passes on the base routed netlist"; exit 1; fi
 	@$(call counter_failures,$(COUNTER_BASE_DIR)/routed.log,base routed netlist)
 	@echo "the counter run failed on the base RTL and on its routed netlist, as it should"
+
+# BENCH SWEEP
+# The design's bench, built once, with every run at each core period and pclk setting that
+# checks/bench_sweep.py lists. BENCH_SWEEP_PERIODS and BENCH_SWEEP_PCLK take shorter lists, such as "0.714" and
+# "nominal ratio16".
+BENCH_SWEEP_DIR := $(BUILD)/bench_sweep
+BENCH_SWEEP_PERIODS ?=
+BENCH_SWEEP_PCLK ?=
+BENCH_SWEEP_TIMEOUT ?= 120
+bench_value = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; \
+	print(value if isinstance(value, str) else " ".join(value))' $(DESIGN) $(1))
+BENCH_TOP = $(call bench_value,top)
+BENCH_FILES = $(call bench_value,files)
+BENCH_INCLUDES = $(call bench_value,inc) $(call design_list,$(DESIGN),inc)
+BENCH_MODELS = $(shell python3 -c 'import sys, tomllib; macros = tomllib.load(open(sys.argv[1], "rb")).get("macro", []); \
+	print(" ".join(model for macro in macros for model in macro["model"]))' $(SIGNOFF_CONFIG)) $(CLOCK_GATE_MODEL)
+# $(call bench_file_list,RTL_DIR,RTL_FILES,LIST)
+bench_file_list = printf '%s\n' $(addprefix +incdir+,$(1) $(BENCH_INCLUDES)) $(BENCH_MODELS) $(2) $(BENCH_FILES) > $(3)
+# $(call bench_sweep,BENCH,OUT,PERIODS,PCLK)
+bench_sweep = python3 checks/bench_sweep.py $(1) --design $(DESIGN) --out $(2) --seed $(BENCH_SEED) --jobs $(THREADS) \
+	--timeout $(BENCH_SWEEP_TIMEOUT) $(if $(strip $(3)),--periods "$(strip $(3))") $(if $(strip $(4)),--pclk "$(strip $(4))")
+
+.PHONY: bench-sweep test-bench-sweep
+bench-sweep: $(RTL_FILES) $(BENCH_FILES)
+	@mkdir -p $(BENCH_SWEEP_DIR)
+	$(call bench_file_list,$(SOURCE)rtl,$(RTL_FILES),$(BENCH_SWEEP_DIR)/files.f)
+	$(call build_bench,$(BENCH_SWEEP_DIR)/files.f,$(BENCH_TOP),$(BENCH_SWEEP_DIR)/obj,$(BENCH_SWEEP_DIR)/build.log)
+	$(call bench_sweep,$(BENCH_SWEEP_DIR)/obj/bench,$(BENCH_SWEEP_DIR),$(BENCH_SWEEP_PERIODS),$(BENCH_SWEEP_PCLK))
+
+# A short sweep must pass on the design's RTL and fail on a copy whose lane 0 holds its product at zero, with a
+# failed check of the bench rather than a crash. A missing bench must fail too.
+BENCH_SWEEP_TEST_PERIODS ?= 0.714
+BENCH_SWEEP_TEST_PCLK ?= nominal
+BENCH_SWEEP_TEST_DIR := $(BENCH_SWEEP_DIR)/test
+BENCH_SWEEP_MUTANT_RTL := $(BENCH_SWEEP_TEST_DIR)/mutant/rtl
+# $(call bench_sweep_test,NAME), which leaves the table in NAME.log
+bench_sweep_test = $(call bench_sweep,$(BENCH_SWEEP_TEST_DIR)/$(1)/obj/bench,$(BENCH_SWEEP_TEST_DIR)/$(1),\
+	$(BENCH_SWEEP_TEST_PERIODS),$(BENCH_SWEEP_TEST_PCLK)) > $(BENCH_SWEEP_TEST_DIR)/$(1).log
+
+test-bench-sweep: $(RTL_FILES) $(BENCH_FILES)
+	@rm -rf $(BENCH_SWEEP_TEST_DIR) && mkdir -p $(BENCH_SWEEP_TEST_DIR)/mutant
+	$(call bench_file_list,$(SOURCE)rtl,$(RTL_FILES),$(BENCH_SWEEP_TEST_DIR)/reference.f)
+	$(call build_bench,$(BENCH_SWEEP_TEST_DIR)/reference.f,$(BENCH_TOP),$(BENCH_SWEEP_TEST_DIR)/reference/obj,\
+		$(BENCH_SWEEP_TEST_DIR)/reference_build.log)
+	$(call bench_sweep_test,reference) || { cat $(BENCH_SWEEP_TEST_DIR)/reference.log; exit 1; }
+	cp -r $(SOURCE)rtl $(BENCH_SWEEP_MUTANT_RTL)
+	sed -i "s/total <= stage2_sum + stage2_carry;/total <= LANE == 0 ? 33'd0 : stage2_sum + stage2_carry;/" \
+		$(BENCH_SWEEP_MUTANT_RTL)/fdc_mac_lane.v
+	! cmp -s $(SOURCE)rtl/fdc_mac_lane.v $(BENCH_SWEEP_MUTANT_RTL)/fdc_mac_lane.v
+	$(call bench_file_list,$(BENCH_SWEEP_MUTANT_RTL),$(patsubst $(SOURCE)rtl/%,$(BENCH_SWEEP_MUTANT_RTL)/%,$(RTL_FILES)),\
+		$(BENCH_SWEEP_TEST_DIR)/mutant.f)
+	$(call build_bench,$(BENCH_SWEEP_TEST_DIR)/mutant.f,$(BENCH_TOP),$(BENCH_SWEEP_TEST_DIR)/mutant/obj,\
+		$(BENCH_SWEEP_TEST_DIR)/mutant_build.log)
+	! $(call bench_sweep_test,mutant)
+	@grep -m 3 -E '^[0-9.]+ +[a-z0-9_]+ +[^ ]+ +FAIL +BENCH FAIL ' $(BENCH_SWEEP_TEST_DIR)/mutant.log
+	@grep '^bench-sweep: FAIL' $(BENCH_SWEEP_TEST_DIR)/mutant.log
+	! $(call bench_sweep,$(BENCH_SWEEP_TEST_DIR)/missing/bench,$(BENCH_SWEEP_TEST_DIR)/missing,,)
+	@echo "bench-sweep failed on the lane without its product and on a missing bench, and passed on the RTL, as it should"

@@ -172,11 +172,22 @@ grade_steps() {
     signoff_function fdc_1600
 }
 
+# BENCH SWEEP
+# The block bench of the ECO'd release and of P = 8 at every pclk setting. CI takes the fastest, the release's
+# and the slowest core period, since the eight of make bench-sweep take ten minutes or more a design.
+ci_sweep_periods="0.600 0.714 0.770"
+sweep_steps() {
+    step eco_bench_sweep eco bench-sweep BENCH_SWEEP_PERIODS="$ci_sweep_periods"
+    step p8_bench_sweep p8 bench-sweep BENCH_SWEEP_PERIODS="$ci_sweep_periods"
+    step eco_test_bench_sweep eco test-bench-sweep
+}
+
 in_background units unit_steps
 in_background function function_steps
 in_background release release_steps
 in_background derivative derivative_steps
 in_background grade grade_steps
+in_background sweep sweep_steps
 wait
 
 # ACROSS DESIGNS
@@ -188,7 +199,7 @@ step g1600_check_footprint grade_1600 check-footprint
 step g1600_test_check_footprint grade_1600 test-check-footprint
 step test_check_models eco test-check-models
 
-for group in shared units function release derivative grade across; do
+for group in shared units function release derivative grade sweep across; do
     cat "$log_dir/results_$group.txt" 2>/dev/null || echo "FAIL  group_$group left no results"
 done > "$log_dir/results.txt"
 cat "$log_dir/results.txt"
