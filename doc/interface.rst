@@ -64,6 +64,14 @@ Latency of 640 cycles            457 ns      400 ns
 Tail at P = 6 (384 taps)         4.39 us     3.84 us
 ===============================  ==========  ==========
 
+``pclk`` has no fixed relation to ``clk`` in either grade. Its period may
+be any ratio of the core period, 16:1 at 1.6 GHz included, and it may drift
+against ``clk``. No register behaviour depends on the ratio, only the
+number of core cycles that an access takes. The block testbench holds to
+this: it counts core cycles and ``pclk`` edges, and passes at core periods
+from 600 to 770 ps with ``pclk`` at 10 ns, 100 ppm either side, or exactly
+16 core periods.
+
 Sample stream
 -------------
 

@@ -483,7 +483,17 @@ Verification
   (the second flushes the inverse transform early in a block), sync errors
   with a clearing write in the cycle of an error, each reset alone (with the
   kernel sets read back after the core reset) and both together, resets in
-  every cycle of a transfer, and APB errors.
+  every cycle of a transfer, and APB errors. A case with a full-scale kernel
+  in every lane (``all_lanes``) makes bits 0 to 3 of each lane's product
+  move the output.
+* The bench takes the core period, the ``pclk`` period, its frequency
+  offset and its first edge as plusargs, and derives every wait and
+  expectation from core cycles and ``pclk`` edges. A scenario that depends
+  on timing (an access inside a sweep, a re-lock off the stream's channel
+  phase) is made to happen at any period and ratio, and a run in which it
+  did not happen fails with that reason. ``make bench-sweep`` runs every
+  bench run at core periods from 600 to 770 ps and several ``pclk``
+  settings.
 * A scan shift simulation through all 16 chains of the routed netlist, and a
   four-state simulation in which no control output is unknown after reset.
 

@@ -1,7 +1,7 @@
 name,figure,value
 fdc,bench_latency_cycles,640
 fdc,bench_output_high_water,78
-fdc,bench_power_window_ns,96174.6
+fdc,bench_power_window_ns,96188.2
 fdc,bench_throughput_samples_per_cycle,1
 fdc,bench_window_high_water,121
 fdc,cell_area_um2,13860.2
@@ -19,7 +19,7 @@ fdc,timed_endpoints,66938
 fdc,wire_length_um,615266
 fdc_1600,bench_latency_cycles,640
 fdc_1600,bench_output_high_water,78
-fdc_1600,bench_power_window_ns,95420.2
+fdc_1600,bench_power_window_ns,95424
 fdc_1600,bench_throughput_samples_per_cycle,1
 fdc_1600,bench_window_high_water,121
 fdc_1600,cell_area_um2,14215.8
@@ -30,14 +30,14 @@ fdc_1600,exceptions,12
 fdc_1600,hold_slack_ns,0.004522
 fdc_1600,max_delays_ns,10.625
 fdc_1600,period_ns,0.625
-fdc_1600,power_mw,264.889
+fdc_1600,power_mw,264.896
 fdc_1600,setup_slack_ns,0.033148
 fdc_1600,synth_cells,77343
 fdc_1600,timed_endpoints,66938
 fdc_1600,wire_length_um,627158
 fdc_base,bench_latency_cycles,640
 fdc_base,bench_output_high_water,78
-fdc_base,bench_power_window_ns,96174.6
+fdc_base,bench_power_window_ns,96188.2
 fdc_base,bench_throughput_samples_per_cycle,1
 fdc_base,bench_window_high_water,121
 fdc_base,cell_area_um2,13860.2
