@@ -298,13 +298,14 @@ Figure                              1.4 GHz             1.6 GHz
 ``in_*`` to the first register      369 ps              280 ps
 Last register to ``out_*``          404 ps              315 ps
 Crossing bound                      714 ps              625 ps
-Power                               230.7 mW (run 026)  265 to 275 mW, estimate
+Power                               230.7 mW (run 026)  264.9 mW (run 036)
 M8 straps, each rail                1.6 um at 8 um      2 um at 6 um
 ==================================  ==================  =========================
 
 The block's share of the period is what remains inside it after the 320 and
 285 ps outside and 25 ps of setup uncertainty. The power of the 1.6 GHz grade
-is an estimate from release 1.2's, scaled by 1.6/1.4 with more SLVT cells.
+is sign-off's, with the block testbench's workload as activity, just under the
+plan's estimate of 265 to 275 mW.
 M8 lies inside the block and carries no pins. The layout of the 1.6 GHz grade
 is new, so its clock insertion delay is not release 1.2's, and the chip
 balances ``clk`` to the grade that it carries.
@@ -317,7 +318,4 @@ Not run
 * Flat timing of a chip with these models. The models were checked against
   the block's flat timing in a harness with a register on every port (run
   032), not inside a chip.
-* The testbench's ``apb_errors`` and ``counters`` runs at 625 ps, which fail
-  for reasons in the bench (see the README), and with them coverage and
-  mutants of the 1.6 GHz grade.
 * Any silicon measurement.

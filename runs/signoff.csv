@@ -55,7 +55,7 @@ fdc_base,timed_endpoints,66938
 fdc_base,wire_length_um,614814
 fdc_p8,bench_latency_cycles,640
 fdc_p8,bench_output_high_water,78
-fdc_p8,bench_power_window_ns,103937
+fdc_p8,bench_power_window_ns,103951
 fdc_p8,bench_throughput_samples_per_cycle,1
 fdc_p8,bench_window_high_water,121
 fdc_p8,cell_area_um2,15881.2
