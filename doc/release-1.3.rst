@@ -23,23 +23,27 @@ Sign-off
 ===============================================================  ===================================  ===
 Run                                                              Verdict                              Run
 ===============================================================  ===================================  ===
-``make CONFIG=fdc_1600 signoff``, clean checkout of 1b34913      SIGNOFF FAIL on the bench only       033
-The same with the pending rows, clean checkout of 8b6868e        SIGNOFF OPEN, own checks pass        033
-``signoff run --release`` on that build                          SIGNOFF FAIL on the same four        033
-CI on a clean clone of 952393d, four designs, alone              102 steps passed in 28 minutes       034
-Own checks of the same layout                                    every one passed                     031
+``make CONFIG=fdc_1600 signoff``, clean checkout of 9973fd2      SIGNOFF PASS, every own check        036
+``signoff run --release`` on that build                          SIGNOFF PASS                         036
+Release 1.2 at P = 6 and P = 8, ``--release``, same commit       SIGNOFF PASS for both                036
+Bench sweep, 600 to 770 ps and five ``pclk`` settings            480 of 480 runs at P = 6 and P = 8   035
+CI on a clean clone of c62f8f4, with the clock sweep              105 steps passed in 29 minutes       037
 Models against flat timing, all three released designs           PASS                                 032
 ===============================================================  ===================================  ===
 
-The grade is not signed off. The block testbench is locked for this
-release, and two of its runs (``apb_errors`` and ``counters``) have
-expectations tied to the period, so they fail at 625 ps on the RTL and on
-both netlists while they pass at 714 ps. Those runs, and the coverage,
-mutant and gate runs that need them, stand in ``signoff/pending`` with
-their figures. Every other check passed: setup +33.1 ps at SS, hold +4.5 ps
-at FF, clock insertion 334.5 ps and skew 48.1 ps over every sink, SLVT
-13.2%, static drop 2.57% (VDD) and 2.40% (VSS), 264.9 mW, no router marker
-and no DRC marker. The README's third table has every figure with its run.
+The grade is signed off. Its layout is that of run 033, with setup +33.1 ps
+at SS, hold +4.5 ps at FF, clock insertion 334.5 ps and skew 48.1 ps over
+every sink, SLVT 13.2%, static drop 2.57% (VDD) and 2.40% (VSS), 264.9 mW,
+no router marker and no DRC marker. With the new bench, coverage reads
+99.0% of lines and 98.2% of branches and the mutant runs catch 93.3% of all
+mutants and 90% of the control ones, as release 1.2 does at 714 ps. The
+README's third table has every figure with its run.
+
+The sign-off of run 033 stayed open on two runs of the testbench whose
+expectations were tied to the 714 ps period. The bench now counts core
+cycles and ``pclk`` edges for every wait and expectation, makes each
+scenario that depends on timing happen at any period and ratio, and fails
+with the reason where one did not happen (run 035).
 
 What changed
 ------------
@@ -55,14 +59,22 @@ What changed
 * The Liberty models of every design carry the derates in their delay arcs
   too (``flow/model_derate.py``); release 1.2's views were written again.
   A chip sets the block instance's derate to 1.0.
+* The block testbench takes the ``pclk`` period, frequency offset and first
+  edge as plusargs, and ``make bench-sweep`` runs it at core periods from
+  600 to 770 ps. The refused sweep accesses of ``start`` and ``apb_errors``
+  each meet a sweep of their own, and the counter run moves the stream by
+  half a frame when every access puts a re-lock on the channel-0 phase. The
+  read-to-clear patch changed in its testbench hunk only.
+* The case ``all_lanes`` gives every lane full-scale kernels, so that bits
+  0 to 3 of each lane's product move the output at P = 6 and P = 8.
 
 Known limitations
 -----------------
 
-* Coverage and mutants were not measured at 625 ps. The RTL is release
-  1.2's, which reads 99.0% of lines, 98.2% of branches and 93.3% of mutants
-  at 714 ps (run 026).
 * The models leave out the hold cuts on ``rst_n`` and ``presetn``.
 * The SRAM macros are empty cells in the GDS and have a typical Liberty view
   only, as in release 1.2.
 * The worst hold at FF is +4.5 ps.
+* The bench's calibrated runs fail by their bound when ``pclk`` runs at an
+  exact ratio with its edges on core edges. CI runs the clock sweep at three
+  of its eight periods.

@@ -47,8 +47,16 @@ Run  Stage reached    WNS SS     TNS       Hold FF       Overflow  DRC  Area um2
 032  models vs flat
 033  1600 sign-off    +33.1 ps   0         +4.5 ps       0         0    46,372     1b34913
 034  CI, 4 designs
+035  bench, clocks                                                                  9973fd2
+036  1600 sign-off    +33.1 ps   0         +4.5 ps       0         0    46,372     9973fd2
+037  CI, with sweep
 ===  ===============  =========  ========  ============  ========  ===  =========  ===========
 
+Runs 035 to 037 complete release 1.3: the block bench at any core period
+and ``pclk`` ratio with the case ``all_lanes`` (035, no layout figures), the
+sign-offs of the grade and of release 1.2's designs with that bench from
+clean checkouts (036, the grade's figures shown) and CI with the clock
+sweep (037).
 Runs 029 to 034 are release 1.3, the 1.6 GHz grade at P = 6: trial
 placement and the grid read before it (029), the first route (030), the
 tree's closing step (031), the models of all three released designs against
