@@ -533,7 +533,7 @@ OWN_CHECKS := check-floorplan-final check-clock-tree check-slvt check-2048 check
 	$(if $(SHARED_FOOTPRINT),check-footprint)
 
 signoff: signoff-run
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) hold-classes hold-padding bench-figures
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) hold-classes $(if $(BASE_BUILD),,hold-padding) bench-figures
 
 # Latency, throughput and high-water marks of the bench on the RTL, the synthesized and the routed netlists
 bench-figures:
@@ -743,7 +743,9 @@ COUNTER_BASE_BUILD ?= build/base
 COUNTER_BASE_DIR := $(BUILD)/counters_on_base
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
 COUNTER_BASE_RTL = $(call design_list,design.json,files)
-COUNTER_BASE_MODELS = $(addprefix tb/models/,$(addsuffix .v,$(call design_list,design.json,macros)))
+# $(call macro_models,DESIGN_JSON), the simulation models of the design's macros
+macro_models = $(addprefix tb/models/,$(addsuffix .v,$(call design_list,$(1),macros)))
+COUNTER_BASE_MODELS = $(call macro_models,design.json)
 # $(call counter_failures,LOG,NAME)
 counter_failures = grep '^BENCH FAIL' $(1) | grep -v '^BENCH FAIL bench:' | head -5 | sed 's/^/$(2): /' | grep . \
 	|| { echo "the counter run on the $(2) stopped without a failed check"; tail -20 $(1); exit 1; }
@@ -783,8 +785,7 @@ bench_value = $(shell python3 -c 'import json, sys; value = json.load(open(sys.a
 BENCH_TOP = $(call bench_value,top)
 BENCH_FILES = $(call bench_value,files)
 BENCH_INCLUDES = $(call bench_value,inc) $(call design_list,$(DESIGN),inc)
-BENCH_MODELS = $(shell python3 -c 'import sys, tomllib; macros = tomllib.load(open(sys.argv[1], "rb")).get("macro", []); \
-	print(" ".join(model for macro in macros for model in macro["model"]))' $(SIGNOFF_CONFIG)) $(CLOCK_GATE_MODEL)
+BENCH_MODELS = $(call macro_models,$(DESIGN)) $(CLOCK_GATE_MODEL)
 # $(call bench_file_list,RTL_DIR,RTL_FILES,LIST)
 bench_file_list = printf '%s\n' $(addprefix +incdir+,$(1) $(BENCH_INCLUDES)) $(BENCH_MODELS) $(2) $(BENCH_FILES) > $(3)
 # $(call bench_sweep,BENCH,OUT,PERIODS,PCLK)
