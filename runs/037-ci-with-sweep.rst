@@ -38,3 +38,33 @@ The base, the ECO'd release and P = 8 rebuilt to their checksums again, and
 the grade's function run, which ended SIGNOFF OPEN on pending rows in run
 034, now passes with none. The commits after c62f8f4 change documents and
 run records only.
+
+Second run
+----------
+
+After two Makefile changes (the sweep's macro models read as the counter
+run reads them, and no ``hold-padding`` in ``make signoff`` for the ECO'd
+release), ``.ci/run`` ran again on a clean clone of 0980387, alone, at 4
+threads a design with an empty HOME. All 105 steps passed in 32.2 minutes
+(14:36:41 to 15:08:53), 3 minutes over the aim. Every group ran 10 to 15%
+slower than in the first run, and P = 8 with its sign-off function run
+(1,860 s, of which 925 s for the function run) again set the length. The
+sweep group took 588 s.
+
+==============================  ==========  ==========
+Group                           First run   Second run
+==============================  ==========  ==========
+Unit benches, mutant runners    495         581
+Sign-off function, base, fdc    1,410       1,554
+Base and ECO'd release          1,379       1,557
+Derivative at P = 8             1,679       1,860
+1.6 GHz grade                   1,458       1,615
+Clock sweep                     502         588
+==============================  ==========  ==========
+
+The two runs straddle the 30-minute aim. The second run's changes touch
+only the sweep's file list and the end of ``make signoff``, which CI does
+not call, yet every group was slower by a similar share, so the cause of
+the difference was not found. CI's length is set by the longest group, not
+by the sweep, which could move to a group that ends early if the aim must
+hold every time.
