@@ -160,7 +160,6 @@ derivative_steps() {
     step p8_flow_route p8 final views
     step p8_checksums p8 check-checksums
     layout_checks p8 p8
-    signoff_function fdc_p8
 }
 
 # 1.6 GHZ GRADE AT P = 6
@@ -172,11 +171,14 @@ grade_steps() {
     signoff_function fdc_1600
 }
 
-# BENCH SWEEP
+# BENCH SWEEP AND P = 8 FUNCTION
 # The block bench of the ECO'd release and of P = 8 at every pclk setting. CI takes the fastest, the release's
-# and the slowest core period, since the eight of make bench-sweep take ten minutes or more a design.
+# and the slowest core period, since the eight of make bench-sweep take ten minutes or more a design. P = 8's
+# sign-off function run needs only the sources, so it runs here rather than after its layout, where it made
+# the derivative's group the longest.
 ci_sweep_periods="0.600 0.714 0.770"
 sweep_steps() {
+    signoff_function fdc_p8
     step eco_bench_sweep eco bench-sweep BENCH_SWEEP_PERIODS="$ci_sweep_periods"
     step p8_bench_sweep p8 bench-sweep BENCH_SWEEP_PERIODS="$ci_sweep_periods"
     step eco_test_bench_sweep eco test-bench-sweep
