@@ -159,6 +159,20 @@ def trim_word(spectrum, rest, slot, boundary):
     return 0, 0
 
 
+def trim_taps(spectrum, rest_of, side):
+    """Trim filter of one lane whose products put each even bin sum on its rounding boundary, 128 for side 0 and 127 for side 1."""
+    boundary = (1 << (arith.SUM_SHIFT - 1)) - side
+    words = np.zeros(model.BLOCK // 2 + 1, dtype=complex)
+    for k in range(0, model.SLOTS, 2):
+        real, imag = trim_word(spectrum[k], rest_of(k), k, boundary)
+        if k == 0:
+            words[0] = real
+            words[-1] = imag
+        else:
+            words[k // 2] = complex(real, imag)
+    return np.fft.irfft(words, model.BLOCK) / model.KERNEL_SCALE
+
+
 # CASES
 
 def workload_length(partitions, lock):
@@ -327,7 +341,6 @@ def last_lane(partitions):
     signals = periodic_squares(rng, length // CHANNELS + 1, 32000)
     case.taps = [impulse_taps(rng, partitions - 1, partitions) for _ in range(CHANNELS)]
     full = model.kernel_set(case.taps, partitions)[last]
-    half_lsb = 1 << (arith.SUM_SHIFT - 1)
 
     # In random data a product LSB moves the rounded bin sum about once in 256 bins, so a lost low
     # bit seldom reaches the output. A trim filter in lane c mod (P - 1) puts every even bin sum of
@@ -339,17 +352,9 @@ def last_lane(partitions):
         first = model.pair_spectra(signals[2 * j], signals[2 * j + 1], model.PAIR_STAGGER * j - model.BLOCK)
         for side in range(2):
             c = 2 * j + side
-            words = np.zeros(model.BLOCK // 2 + 1, dtype=complex)
-            for k in range(0, model.SLOTS, 2):
-                rest = arith.product(first[side][k], full[c][k], k)
-                real, imag = trim_word(steady[side][k], rest, k, half_lsb - side)
-                if k == 0:
-                    words[0] = real
-                    words[-1] = imag
-                else:
-                    words[k // 2] = complex(real, imag)
             lane = c % last
-            case.taps[c][lane * model.BLOCK:(lane + 1) * model.BLOCK] = np.fft.irfft(words, model.BLOCK) / model.KERNEL_SCALE
+            case.taps[c][lane * model.BLOCK:(lane + 1) * model.BLOCK] = trim_taps(
+                steady[side], lambda k: arith.product(first[side][k], full[c][k], k), side)
 
     place_stream(case, lock, signals)
     return case
@@ -376,7 +381,6 @@ def all_lanes(partitions):
     lanes = full_lanes(partitions)
     case.taps = [impulse_taps(rng, lanes[c // 2], partitions) for c in range(CHANNELS)]
     full = model.kernel_set(case.taps, partitions)
-    half_lsb = 1 << (arith.SUM_SHIFT - 1)
 
     # The trims work as in last_lane, on the checked block of each pair, and must sit in a lane
     # below the block number to meet the steady spectrum. They never share the full-scale lane,
@@ -387,17 +391,12 @@ def all_lanes(partitions):
         for side in range(2):
             c = 2 * j + side
             trim_lane = c % block if c % block != lanes[j] else (c + 1) % block
-            words = np.zeros(model.BLOCK // 2 + 1, dtype=complex)
-            for k in range(0, model.SLOTS, 2):
+
+            def rest_of(k):
                 products = [arith.product(spectra[p][side][k], full[p][c][k], k) for p in range(partitions)]
-                rest = (sum(real for real, _ in products), sum(imag for _, imag in products))
-                real, imag = trim_word(spectra[trim_lane][side][k], rest, k, half_lsb - side)
-                if k == 0:
-                    words[0] = real
-                    words[-1] = imag
-                else:
-                    words[k // 2] = complex(real, imag)
-            case.taps[c][trim_lane * model.BLOCK:(trim_lane + 1) * model.BLOCK] += np.fft.irfft(words, model.BLOCK) / model.KERNEL_SCALE
+                return (sum(real for real, _ in products), sum(imag for _, imag in products))
+
+            case.taps[c][trim_lane * model.BLOCK:(trim_lane + 1) * model.BLOCK] += trim_taps(spectra[trim_lane][side], rest_of, side)
 
     place_stream(case, lock, signals)
     return case
