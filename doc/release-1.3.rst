@@ -27,7 +27,7 @@ Run                                                              Verdict        
 ``signoff run --release`` on that build                          SIGNOFF PASS                         036
 Release 1.2 at P = 6 and P = 8, ``--release``, same commit       SIGNOFF PASS for both                036
 Bench sweep, 600 to 770 ps and five ``pclk`` settings            480 of 480 runs at P = 6 and P = 8   035
-CI on clean clones of c62f8f4 and 0980387, with the sweep        105 steps passed, 29 and 32 minutes  037
+CI on a clean clone of a3e2edb, with the sweep                   105 steps passed in 24.5 minutes     037
 Models against flat timing, all three released designs           PASS                                 032
 ===============================================================  ===================================  ===
 

@@ -68,3 +68,26 @@ not call, yet every group was slower by a similar share, so the cause of
 the difference was not found. CI's length is set by the longest group, not
 by the sweep, which could move to a group that ends early if the aim must
 hold every time.
+
+Third run, groups rebalanced
+----------------------------
+
+P = 8's sign-off function run needs only the sources, so it moved from the
+derivative's group, where it followed the layout, to the sweep group
+(706132e); the case generator's two trim loops became one function with
+byte-identical cases (a3e2edb). ``.ci/run`` on a clean clone of a3e2edb,
+alone, at 4 threads a design and with an empty HOME, passed all 105 steps in
+24.5 minutes (15:13:16 to 15:37:44).
+
+==============================  ==========
+Group                           Time (s)
+==============================  ==========
+Unit benches, mutant runners    496
+Sign-off function, base, fdc    1,378
+Base and ECO'd release          1,315
+Derivative at P = 8             783
+1.6 GHz grade                   1,408
+Sweep and P = 8 function        1,364
+==============================  ==========
+
+The grade's group (its layout, checks and function run) now sets the length.
