@@ -83,7 +83,7 @@
    function automatic logic [20:0] sequencer_word(input longint t, input longint base);
      sequencer_word = {1'b1, 4'((t - base) % 16), 16'($urandom)};
    endfunction
-@@ -382,6 +406,7 @@
+@@ -385,6 +409,7 @@
      word = stream_word(cycle);
      if (cycle == wrong_channel_cycle && word[20])
        word[19:16] = word[19:16] == 4'd5 ? 4'd6 : 4'd5;
@@ -91,7 +91,7 @@
      if (stream_mode == STREAM_PLAN && cycle >= plan_origin) begin
        track(cycle, word[20], word[19:16]);
        if (tracked_locked && word[20] && tracked_relocks == 0) begin
-@@ -889,8 +914,8 @@
+@@ -902,8 +927,8 @@
      first_kept_offset(1'b0, flag_offset);
      first_kept_offset(1'b1, counter_offset);
      wrong_channel_cycle = -1;
@@ -102,7 +102,7 @@
    endtask
  
    // Start at every phase. A first enable meets a window of sixteen channel-0
-@@ -978,7 +1003,7 @@
+@@ -991,7 +1016,7 @@
    // write that clears SYNC_ERRORS or STATUS.SYNC_ERROR. The two writes take the
    // same path and the counter and the flag take the same sample, so the first
    // offset that leaves the flag set is the cycle where event and write meet,
@@ -111,7 +111,7 @@
    task automatic meet_sync_error(input bit counter, input int offset, output bit kept);
      logic [31:0] data;
      longint reference;
-@@ -1464,6 +1489,193 @@
+@@ -1477,6 +1502,193 @@
      check_register("EMPTY_CYCLES after clearing", EMPTY_CYCLES, 0);
    endtask
  
@@ -305,7 +305,7 @@
    // DISPATCH
    int seed = 1;
  
-@@ -1487,6 +1699,8 @@
+@@ -1500,6 +1712,8 @@
        "resets":         begin watchdog_edges = 38000; run_resets(); end
        "reset_transfer": begin watchdog_edges = 20000; run_reset_transfer(); end
        "apb_errors":     begin watchdog_edges = 12000; run_apb_errors(); end

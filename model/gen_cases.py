@@ -175,12 +175,15 @@ def trim_taps(spectrum, rest_of, side):
 
 # CASES
 
+# Whole frames of streaming after every lane reaches the output, over which sign-off takes power
+POWER_FRAMES = 4
+
+
 def workload_length(partitions, lock):
-    # The run ends with the output of block P, so the last lane reaches the output and the power
-    # window from block P holds a whole frame. The release keeps the 8,200 cycles it was signed off with.
-    if partitions == RELEASE_PARTITIONS:
-        return 8200
-    return lock + model.FIRST_OUTPUT + model.FRAME * (partitions + 1)
+    # Every lane of every pair is in the output from the first output of block P of pair 0 on (pair 7's
+    # block P - 1, whose last lane multiplies block 0, ends there). The run streams POWER_FRAMES whole
+    # frames from that cycle and ends with them, at every P.
+    return lock + model.FIRST_OUTPUT + model.FRAME * (partitions + POWER_FRAMES)
 
 
 def workload(partitions):

@@ -22,6 +22,12 @@ layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad
 # A bar of 0.75 x 168,000 = 126,000 synthesized cells keeps 1.5 times the estimate of 84,000 at P = 6.
 size_ratio = 0.75
 
+# Power is taken in streaming operation: over the whole frames after every lane reaches the output, whose
+# start and end edges the workload run prints.
+[power]
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fdc_func.sdc"]

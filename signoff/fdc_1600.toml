@@ -16,6 +16,12 @@ gds = "$build/flow/final.gds"
 # A bar of 0.75 x 168,000 = 126,000 synthesized cells keeps 1.5 times the estimate of 84,000 at P = 6.
 size_ratio = 0.75
 
+# Power is taken in streaming operation: over the whole frames after every lane reaches the output, whose
+# start and end edges the workload run prints.
+[power]
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fdc_func.sdc"]

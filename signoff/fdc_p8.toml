@@ -14,9 +14,11 @@ gds = "$build/flow/final.gds"
 # synthesized cells keeps 1.5 times that estimate, as the release configuration does at P = 6.
 size_ratio = 0.75
 
-# Power is taken once every lane reaches the output, from block P of the workload on.
+# Power is taken in streaming operation: over the whole frames after every lane reaches the output, whose
+# start and end edges the workload run prints.
 [power]
-from_ns = "power_window_ns"
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"
 
 [[mode]]
 name = "func"

@@ -307,6 +307,7 @@ module fdc_tb;
   longint valid_count;
   longint valid_window_end;
   longint power_window_start = -1;
+  longint power_window_end = -1;
 
   // latency bookkeeping of the first lock
   longint input_cycle [16][1024];
@@ -377,7 +378,9 @@ module fdc_tb;
       clock_period = $realtime - last_clk_edge;
     last_clk_edge = $realtime;
     if (cycle == power_window_start)
-      $display("FIGURE power_window_ns %0.3f", $realtime);
+      $display("FIGURE power_window_start_ns %0.3f", $realtime);
+    if (cycle == power_window_end)
+      $display("FIGURE power_window_end_ns %0.3f", $realtime);
 
     word = stream_word(cycle);
     if (cycle == wrong_channel_cycle && word[20])
@@ -833,13 +836,23 @@ module fdc_tb;
   endtask
 
   // POWER WINDOW
-  // The last lane multiplies live spectra from block P - 1 on, so the window
-  // for power starts with the first output of block P and runs to the end of
-  // the trace.
+  // The last lane multiplies live spectra from block P - 1 on, and pair 7's
+  // block P - 1 leaves the output where pair 0's block P enters it, so from
+  // the first output of block P every lane of every pair is in the output.
+  // The window for power starts there and holds the whole frames up to the
+  // end of the trace; its start and end edges are printed as figures.
+  localparam int POWER_FRAMES = 4;
+
   task automatic mark_power_window();
+    longint length;
+
     power_window_start = plan_origin + (case_lock_line - plan_first) + FIRST_OUTPUT + FRAME * P;
+    length = trace_end() - power_window_start + 1;
+    power_window_end = power_window_start + length - length % FRAME;
     check_true($sformatf("power window of %0d cycles from block %0d to the end of the trace",
-                         trace_end() - power_window_start + 1, P), trace_end() - power_window_start + 1 >= 256);
+                         length, P), length >= 256);
+    check_true($sformatf("power window of %0d whole frames of streaming (at least %0d), %0d cycles left after it",
+                         length / FRAME, POWER_FRAMES, length % FRAME), length / FRAME >= POWER_FRAMES);
   endtask
 
   // RUNS
