@@ -533,7 +533,7 @@ OWN_CHECKS := check-floorplan-final check-clock-tree check-slvt check-2048 check
 	$(if $(SHARED_FOOTPRINT),check-footprint)
 
 signoff: signoff-run
-	$(MAKE) --no-print-directory -k $(OWN_CHECKS) hold-classes $(if $(BASE_BUILD),,hold-padding) bench-figures
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS) hold-classes $(if $(BASE_BUILD),,hold-padding) bench-figures power-groups
 
 # Latency, throughput and high-water marks of the bench on the RTL, the synthesized and the routed netlists
 bench-figures:
@@ -574,6 +574,40 @@ hold-padding: $(FLOW_DIR)/cts.odb $(ROUTED)
 		PADDING_STAGE=$$stage $(call run_layout,flow/hold_padding.tcl,$(REPORT_DIR)/hold_padding_$$stage.log); \
 	done
 	@cat $(REPORT_DIR)/hold_padding_cts.rpt $(REPORT_DIR)/hold_padding_final.rpt
+
+# POWER BY GROUP
+# Sign-off's instance power of the design in its power window, by group (each macro type, clock tree, clock
+# gates, registers, hold cells, spares, taps and fill, logic) and by macro instance; the groups must add up to
+# the run's power_mw. test-power-groups runs it on a small file of tests/power_groups and on broken copies of it.
+POWER_GROUPS_TEST := $(BUILD)/tmp/power_groups
+.PHONY: power-groups test-power-groups
+power-groups:
+	python3 checks/power_groups.py $(SIGNOFF_OUT)/power/instances.tsv --config signoff/$(CONFIG).toml \
+		--report $(SIGNOFF_OUT)/report.json --out $(REPORT_DIR)/power_groups.txt
+
+test-power-groups:
+	@rm -rf $(POWER_GROUPS_TEST) && mkdir -p $(POWER_GROUPS_TEST)
+	python3 checks/power_groups.py tests/power_groups/instances.tsv --config signoff/$(CONFIG).toml \
+		> $(POWER_GROUPS_TEST)/good.log
+	grep -Eq '^hold cells +1 ' $(POWER_GROUPS_TEST)/good.log
+	grep -v '^hold' tests/power_groups/instances.tsv > $(POWER_GROUPS_TEST)/no_hold.tsv
+	python3 checks/power_groups.py $(POWER_GROUPS_TEST)/no_hold.tsv --config signoff/$(CONFIG).toml \
+		| grep -Eq '^hold cells +0 +empty'
+	{ cat tests/power_groups/instances.tsv; printf 'u_x\tAND2x2_ASAP7_75t_L\t0.1\n'; } > $(POWER_GROUPS_TEST)/short_line.tsv
+	{ cat tests/power_groups/instances.tsv; printf 'u_x\tAND2x2_ASAP7_75t_L\tnan?\t0\t0\t0\n'; } > $(POWER_GROUPS_TEST)/text.tsv
+	{ cat tests/power_groups/instances.tsv; printf 'hold_gate\tICGx3_ASAP7_75t_SL\t0\t0\t0\t0\n'; } > $(POWER_GROUPS_TEST)/two_groups.tsv
+	{ cat tests/power_groups/instances.tsv; printf 'u_pll\tPLL_CORE\t0\t0\t0\t0\n'; } > $(POWER_GROUPS_TEST)/no_group.tsv
+	sed 1d tests/power_groups/instances.tsv > $(POWER_GROUPS_TEST)/no_header.tsv
+	echo '{"figures": {"power_mw": 20.0}}' > $(POWER_GROUPS_TEST)/report.json
+	for input in short_line text two_groups no_group no_header missing; do \
+		if python3 checks/power_groups.py $(POWER_GROUPS_TEST)/$$input.tsv --config signoff/$(CONFIG).toml \
+			> $(POWER_GROUPS_TEST)/$$input.log; then echo "power-groups passed on $$input"; exit 1; fi; \
+		grep -H 'power-groups: FAIL' $(POWER_GROUPS_TEST)/$$input.log || exit 1; \
+	done
+	! python3 checks/power_groups.py tests/power_groups/instances.tsv --config signoff/$(CONFIG).toml \
+		--report $(POWER_GROUPS_TEST)/report.json > $(POWER_GROUPS_TEST)/other_sum.log
+	grep -H 'power-groups: FAIL' $(POWER_GROUPS_TEST)/other_sum.log
+	@echo "test-power-groups: the report failed on every broken input, as it should"
 
 # PICTURES
 picture: $(FLOW_DIR)/place.odb
