@@ -503,8 +503,8 @@ test-route-gate: $(ROUTED)
 	@echo "the route gate failed on a negative hold and on a missing report, as it should"
 
 # CHECKSUMS
-# A design that later ones are built on keeps the checksums of its synthesized netlist, routed DEF and GDS in
-# runs/CONFIG.sha256: a rebuild from the committed files must give the same bytes.
+# Every released design, and the base that the ECO'd release is built on, keeps the checksums of its synthesized
+# netlist, routed DEF and GDS in runs/CONFIG.sha256: a rebuild from the committed files must give the same bytes.
 CHECKSUM_FILE := runs/$(CONFIG).sha256
 CHECKSUM_FILES := synth/fdc.v flow/final.def flow/final.gds
 .PHONY: checksums check-checksums test-check-checksums

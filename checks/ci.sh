@@ -47,6 +47,7 @@ step cases_current cases_current
 # The read-to-clear counters as a patch on the release's RTL and tests, applied once before the designs start
 step changed_sources make changed
 step signoff_lock signoff lock
+step test_power_groups make test-power-groups
 
 # DESIGNS
 base() {
@@ -163,9 +164,11 @@ derivative_steps() {
 }
 
 # 1.6 GHZ GRADE AT P = 6
-# Release 1.2's function on its footprint, laid out at 625 ps
+# Release 1.2's function on its footprint, laid out at 625 ps and rebuilt to the bytes of its release
 grade_steps() {
     step g1600_flow_route grade_1600 final views
+    step g1600_checksums grade_1600 check-checksums
+    step test_g1600_checksums grade_1600 test-check-checksums
     layout_checks g1600 grade_1600
     step g1600_hold_padding grade_1600 hold-padding
     signoff_function fdc_1600
