@@ -184,12 +184,14 @@ def build_report(rows, fixed, label):
     lines.append(row("whole block", sums[0], sums[1] * 1e3, sums[2] * 1e3, sums[3] * 1e3, whole)
                  + f"   ({fixed_total:.3f} mW of it fixed macro figures)")
 
-    lines += ["", "Macro instances (Liberty power; the fixed figure comes on top)", ""]
+    lines += ["", "Macro instances in mW (Liberty power; the fixed figure comes on top). A macro without switching power",
+              "is marked idle: its outputs did not change in the window, and its internal power is the energy that",
+              "its clock pins take on every edge.", ""]
     lines.append(f"{'instance':44s} {'cell':20s} {'internal':>9s} {'switching':>9s} {'leakage':>9s} "
                  f"{'total':>9s} {'fixed':>6s}")
     for instance, cell, internal, switching, leakage, total in sorted(macros):
         lines.append(f"{instance:44s} {cell:20s} {internal * 1e3:9.4f} {switching * 1e3:9.4f} "
-                     f"{leakage * 1e3:9.4f} {total * 1e3:9.4f} {fixed[cell]:6.2f}")
+                     f"{leakage * 1e3:9.4f} {total * 1e3:9.4f} {fixed[cell]:6.2f}" + ("  idle" if switching == 0 else ""))
     return lines, whole
 
 
