@@ -508,16 +508,16 @@ test-route-gate: $(ROUTED)
 CHECKSUM_FILE := runs/$(CONFIG).sha256
 CHECKSUM_FILES := synth/fdc.v flow/final.def flow/final.gds
 .PHONY: checksums check-checksums test-check-checksums
-checksums: $(FLOW_DIR)/final.gds
+checksums: $(SYNTH_NETLIST) $(FLOW_DIR)/final.gds
 	cd $(BUILD) && sha256sum $(CHECKSUM_FILES) > $(CURDIR)/$(CHECKSUM_FILE)
 
-check-checksums: $(FLOW_DIR)/final.gds
+check-checksums: $(SYNTH_NETLIST) $(FLOW_DIR)/final.gds
 	@test -f $(CHECKSUM_FILE) || { echo "check-checksums: no $(CHECKSUM_FILE)"; exit 1; }
 	cd $(BUILD) && sha256sum --check --strict $(CURDIR)/$(CHECKSUM_FILE)
 	@echo "check-checksums: PASS, $(BUILD) equals $(CHECKSUM_FILE)"
 
 # One changed byte in a copy of the routed DEF, and a missing GDS, must fail the comparison.
-test-check-checksums: $(FLOW_DIR)/final.gds
+test-check-checksums: $(SYNTH_NETLIST) $(FLOW_DIR)/final.gds
 	@rm -rf $(BUILD)/tmp/checksums && mkdir -p $(BUILD)/tmp/checksums/synth $(BUILD)/tmp/checksums/flow
 	cp $(SYNTH_NETLIST) $(BUILD)/tmp/checksums/synth/fdc.v
 	sed '0,/^DIEAREA/s/^DIEAREA ( 0 0 )/DIEAREA ( 0 1 )/' $(FLOW_DIR)/final.def > $(BUILD)/tmp/checksums/flow/final.def
