@@ -609,6 +609,27 @@ test-power-groups:
 	grep -H 'power-groups: FAIL' $(POWER_GROUPS_TEST)/other_sum.log
 	@echo "test-power-groups: the report failed on every broken input, as it should"
 
+# STANDBY POWER
+# Power with the clocks running and the datapath stopped: the workload run's power while it loads the kernels
+# over APB, from STANDBY_FROM_NS to STANDBY_TO_NS, which lie inside the loading at every P and period (it runs
+# from about 0.3 us to the enable at about 90 us). Sign-off's power group reads it on a copy of the
+# configuration whose window is those times; the copy and the run stay in build/.
+STANDBY_FROM_NS ?= 20000
+STANDBY_TO_NS ?= 80000
+STANDBY_DIR := $(BUILD)/standby
+.PHONY: standby-power
+standby-power: $(SYNTH_NETLIST) $(FLOW_DIR)/final.gds
+	@mkdir -p $(STANDBY_DIR)
+	sed -e 's/^from_ns = .*/from_ns = $(STANDBY_FROM_NS)/' -e 's/^to_ns = .*/to_ns = $(STANDBY_TO_NS)/' \
+		signoff/$(CONFIG).toml > $(STANDBY_DIR)/$(CONFIG).toml
+	grep -qx 'from_ns = $(STANDBY_FROM_NS)' $(STANDBY_DIR)/$(CONFIG).toml
+	grep -qx 'to_ns = $(STANDBY_TO_NS)' $(STANDBY_DIR)/$(CONFIG).toml
+	signoff run $(STANDBY_DIR)/$(CONFIG).toml --only power --out $(STANDBY_DIR)/signoff -j $(THREADS)
+	python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+		print("standby power of $(CONFIG), $(STANDBY_FROM_NS) to $(STANDBY_TO_NS) ns:", \
+		", ".join(f"{key} {figures[key]:.3f}" for key in ("power_mw", "macro_power_mw", "clock_power_mw", \
+		"sequential_power_mw", "combinational_power_mw", "leakage_power_mw")))' $(STANDBY_DIR)/signoff/report.json
+
 # PICTURES
 picture: $(FLOW_DIR)/place.odb
 	@mkdir -p $(REPORT_DIR)
