@@ -50,8 +50,12 @@ Run  Stage reached    WNS SS     TNS       Hold FF       Overflow  DRC  Area um2
 035  bench, clocks                                                                  9973fd2
 036  1600 sign-off    +33.1 ps   0         +4.5 ps       0         0    46,372     9973fd2
 037  CI, with sweep
+038  sign-off, power  +55.8 ps   0         +3.8 ps       0         0    46,017     fb4fa23
 ===  ===============  =========  ========  ============  ========  ===  =========  ===========
 
+Run 038 takes power and static drop in operation, over four whole frames of
+streaming, and signs every design off again on its unchanged layout (release
+1.2 at P = 6 shown).
 Runs 035 to 037 complete release 1.3: the block bench at any core period
 and ``pclk`` ratio with the case ``all_lanes`` (035, no layout figures), the
 sign-offs of the grade and of release 1.2's designs with that bench from

@@ -1,7 +1,8 @@
 name,figure,value
 fdc,bench_latency_cycles,640
 fdc,bench_output_high_water,78
-fdc,bench_power_window_ns,96188.2
+fdc,bench_power_window_end_ns,99112.7
+fdc,bench_power_window_start_ns,96188.2
 fdc,bench_throughput_samples_per_cycle,1
 fdc,bench_window_high_water,121
 fdc,cell_area_um2,13860.2
@@ -12,14 +13,15 @@ fdc,exceptions,12
 fdc,hold_slack_ns,0.003758
 fdc,max_delays_ns,10.714
 fdc,period_ns,0.714
-fdc,power_mw,230.699
+fdc,power_mw,262.515
 fdc,setup_slack_ns,0.055786
 fdc,synth_cells,77333
 fdc,timed_endpoints,66938
 fdc,wire_length_um,615266
 fdc_1600,bench_latency_cycles,640
 fdc_1600,bench_output_high_water,78
-fdc_1600,bench_power_window_ns,95424
+fdc_1600,bench_power_window_end_ns,97984
+fdc_1600,bench_power_window_start_ns,95424
 fdc_1600,bench_throughput_samples_per_cycle,1
 fdc_1600,bench_window_high_water,121
 fdc_1600,cell_area_um2,14215.8
@@ -30,14 +32,15 @@ fdc_1600,exceptions,12
 fdc_1600,hold_slack_ns,0.004522
 fdc_1600,max_delays_ns,10.625
 fdc_1600,period_ns,0.625
-fdc_1600,power_mw,264.896
+fdc_1600,power_mw,303.603
 fdc_1600,setup_slack_ns,0.033148
 fdc_1600,synth_cells,77343
 fdc_1600,timed_endpoints,66938
 fdc_1600,wire_length_um,627158
 fdc_base,bench_latency_cycles,640
 fdc_base,bench_output_high_water,78
-fdc_base,bench_power_window_ns,96188.2
+fdc_base,bench_power_window_end_ns,99112.7
+fdc_base,bench_power_window_start_ns,96188.2
 fdc_base,bench_throughput_samples_per_cycle,1
 fdc_base,bench_window_high_water,121
 fdc_base,cell_area_um2,13860.2
@@ -48,14 +51,15 @@ fdc_base,exceptions,12
 fdc_base,hold_slack_ns,0.003153
 fdc_base,max_delays_ns,10.714
 fdc_base,period_ns,0.714
-fdc_base,power_mw,230.699
+fdc_base,power_mw,262.515
 fdc_base,setup_slack_ns,0.055786
 fdc_base,synth_cells,77165
 fdc_base,timed_endpoints,66938
 fdc_base,wire_length_um,614814
 fdc_p8,bench_latency_cycles,640
 fdc_p8,bench_output_high_water,78
-fdc_p8,bench_power_window_ns,103951
+fdc_p8,bench_power_window_end_ns,106875
+fdc_p8,bench_power_window_start_ns,103951
 fdc_p8,bench_throughput_samples_per_cycle,1
 fdc_p8,bench_window_high_water,121
 fdc_p8,cell_area_um2,15881.2
@@ -66,7 +70,7 @@ fdc_p8,exceptions,12
 fdc_p8,hold_slack_ns,0.008296
 fdc_p8,max_delays_ns,10.714
 fdc_p8,period_ns,0.714
-fdc_p8,power_mw,270.144
+fdc_p8,power_mw,300.852
 fdc_p8,setup_slack_ns,0.069379
 fdc_p8,synth_cells,85628
 fdc_p8,timed_endpoints,73930
