@@ -224,3 +224,47 @@ thin at 31.25 ps.
      - Medium
      - The block instance's derate is 1.0 in the run through the model, as the integration notes state, and the tolerance is 2% or 5 ps, whichever is larger.
      - ``make CONFIG=NAME check-models`` for each released design, and ``test-check-models``, which failed on the FF model against SS flat timing (run 032). The first comparison also found that the model writer leaves the delay arcs underated, which the views now mend
+
+Review of the release 1.4 plan
+------------------------------
+
+The plan for release 1.4, which lowers the P = 6 block's power in
+operation, was read against the configurations' power window, the workload
+case, the tree stage, the synthesis script and the checksum files before any
+run. Run 038 answers P1 and P5; P2 to P4 belong to the release 1.4 layout,
+which is not started.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - The P = 6 configurations take power over the whole workload run, about 94% of it power-up and kernel loading with the datapath stopped and every macro clocked. Gated macros would lose nearly all of their clock power in that phase, so a whole-run figure would meet a 10% goal whatever the gates do in traffic, a gate stuck open in traffic would pass, and the drop would be judged at that low power. P = 8's window from block P holds about one frame.
+     - High
+     - The workload streams four whole frames after every lane reaches the output, the bench prints the window's start and end, every configuration takes power and drop over it, and the released designs are read again on their unchanged layouts. A report by group gives the baseline.
+     - Run 038: every design signed off again with the window; in operation release 1.2 at P = 6 draws 262.5 mW against 230.7 mW over the whole run, the grade 303.6 mW against 264.9 mW, P = 8 300.9 mW against 270.1 mW, each under 3% of drop on both rails. ``make power-groups`` on release 1.2 and the grade, with every macro instance; the unused kernel set shows no switching power. The goal in the locked limits and the zero clock activity of the shadow set belong to release 1.4 and are open
+   * - P2
+     - The tree stage takes every macro clock pin off its net and hangs it behind a buffer on the ungated tree, so a gate in the wrapper would drive nothing.
+     - High
+     - The stage hangs and raises the gate's clock pin where a gate drives a macro pin; designs without gates come out unchanged.
+     - Not started (release 1.4 layout)
+   * - P3
+     - A small clock gate driving a 25 fF macro pin gives about 134 ps and a 268 ps slew at SS, against a 50 ps slew target and 9.9 ps of skew margin in release 1.2.
+     - High
+     - The gate is sized for the pin, or sits ahead of the buffer and is hung a level higher; the FFT delay lines stay ungated.
+     - Not started (release 1.4 layout)
+   * - P4
+     - Only the lane-count define reaches synthesis and its stamp, so another define would give an ungated netlist against gated RTL.
+     - Medium
+     - The design description's defines reach synthesis and its stamp.
+     - Not started (release 1.4 layout)
+   * - P5
+     - Release 1.3 has no checksum file and CI checks none for it, while the tree stage, the synthesis script and the shared wrappers are to change.
+     - Medium
+     - The grade's netlist, DEF and GDS checksums from its signed-off build, checked in CI before any shared file changes.
+     - ``runs/fdc_1600.sha256`` from a clean build of 9973fd2; a clean build of fb4fa23 gave the same bytes (run 038). CI runs ``check-checksums`` and ``test-check-checksums`` (which fails on an altered DEF) for the grade as for the base, the ECO'd release and P = 8

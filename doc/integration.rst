@@ -135,7 +135,7 @@ Ports                       Time used outside the block              Clock
 ``in_*``                    320 ps of 714 ps                         ``clk``
 ``out_*``                   285 ps of 714 ps                         ``clk``
 ``apb_*``                   5 ns of 10 ns, each way                  ``pclk``
-``scan_in``, ``scan_out``   20% of the period, in ``shift``           own chain's
+``scan_in``, ``scan_out``   20% of the period, in ``shift``          own chain's
 ==========================  =======================================  ===========
 
 Inputs are taken as driven by a BUFx4 cell and outputs as loaded with 4 fF.
@@ -197,14 +197,41 @@ Bumps in a row      x = 25 um, then every 50    x = 50 um, then every 50
 Pad                 16 um, feeding its rail's   16 um, feeding its rail's
                     M9 straps under it          M9 straps under it
 Bumps and points    28 bumps, 224 points        24 bumps, 192 points
-Worst drop          2.32% (run 014)             2.53% (run 014)
+Worst drop          2.38% (run 038)             2.61% (run 038)
 ==================  ==========================  ==========================
 
 Coordinates are from the block's southwest corner. The drop target is 3% per
-rail, shared with the chip's grid above the block. The macros were taken at
-their Liberty power plus 6 mW for each 256x256, 3 mW for each 256x128 and
-1.5 mW for each other macro, so the figures above are pessimistic against
-the macro power alone.
+rail, shared with the chip's grid above the block. The drop is read at the
+power in operation, below. The macros were taken at their Liberty power plus
+6 mW for each 256x256, 3 mW for each 256x128 and 1.5 mW for each other
+macro, so the figures are pessimistic against the macro power alone.
+
+Power is given in two states, at TT with the routed block's parasitics and
+the block testbench's workload as activity:
+
+* In operation: four whole frames of streaming (4,096 cycles) after every
+  lane reaches the output, the window that the workload run prints and
+  sign-off takes (run 038). This is the figure for the chip's budget.
+* Standby: clocks running and the datapath stopped while the kernels load
+  over APB, from 20 to 80 us of the same run (``make standby-power``, run
+  038). A block held in reset or with its clocks stopped was not measured.
+
+==========================  ===============  ===============  ===============
+Design                      In operation     Standby          Worst drop,
+                                                              VDD and VSS
+==========================  ===============  ===============  ===============
+Release 1.2, P = 6          262.5 mW         229.7 mW         2.38% and 2.61%
+Release 1.2, P = 8          300.9 mW         261.4 mW         2.65% and 2.97%
+Release 1.3, 1.6 GHz grade  303.6 mW         263.4 mW         2.64% and 2.48%
+==========================  ===============  ===============  ===============
+
+Until run 038 these notes gave 230.7 mW for release 1.2 and 264.9 mW for
+the grade, and drops of 2.32% and 2.53% at P = 6 (run 014). Those were taken
+over the whole workload run, which is mostly power-up and kernel loading,
+and lie close to the standby figures above; P = 8's 2.30% and 2.59% (run
+019) were taken over about one frame. The macros' clock pins take their
+energy on every edge whatever the enable, so standby is not far below
+operation.
 
 Test
 ----
@@ -243,7 +270,7 @@ Bumps in a row      x = 25 um, then every 50    x = 50 um, then every 50
 Pad                 16 um, feeding its rail's   16 um, feeding its rail's
                     M9 straps under it          M9 straps under it
 Bumps and points    28 bumps, 304 points        28 bumps, 288 points
-Worst drop          2.30% (run 019)             2.59% (run 019)
+Worst drop          2.65% (run 038)             2.97% (run 038)
 ==================  ==========================  ==========================
 
 The insertion delay of ``clk`` at SS is 350.3 ps over every register and
@@ -298,14 +325,14 @@ Figure                              1.4 GHz             1.6 GHz
 ``in_*`` to the first register      369 ps              280 ps
 Last register to ``out_*``          404 ps              315 ps
 Crossing bound                      714 ps              625 ps
-Power                               230.7 mW (run 026)  264.9 mW (run 036)
+Power in operation                  262.5 mW (run 038)  303.6 mW (run 038)
 M8 straps, each rail                1.6 um at 8 um      2 um at 6 um
 ==================================  ==================  =========================
 
 The block's share of the period is what remains inside it after the 320 and
-285 ps outside and 25 ps of setup uncertainty. The power of the 1.6 GHz grade
-is sign-off's, with the block testbench's workload as activity, just under the
-plan's estimate of 265 to 275 mW.
+285 ps outside and 25 ps of setup uncertainty. The power of both grades
+is sign-off's in operation (section Power); the plan's estimate of 265 to
+275 mW for the 1.6 GHz grade was scaled from release 1.2's whole-run figure.
 M8 lies inside the block and carries no pins. The layout of the 1.6 GHz grade
 is new, so its clock insertion delay is not release 1.2's, and the chip
 balances ``clk`` to the grade that it carries.

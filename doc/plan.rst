@@ -440,6 +440,20 @@ chip's grid above it. With 6 mW for each 256x256 macro, 3 mW for each
 256x128 and 1.5 mW for the others, the macros draw 72 mW at P = 6, and the
 logic's share comes from the workload run of the testbench.
 
+Power and drop are judged in operation. From the first output of block P
+every lane of every pair is in the output (pair 7's block P - 1, whose last
+lane multiplies block 0, leaves the output there), and the workload streams
+on for four whole frames from that cycle: lock + 1,648 + 1,024 (P + 4)
+cycles in all, 11,895 at P = 6 and 13,943 at P = 8. The testbench prints the
+window's first and last edge (``power_window_start_ns``,
+``power_window_end_ns``), and every configuration takes power and drop over
+it. Until run 038 the P = 6 configurations took the whole run, about 90 us
+of power-up and kernel loading over APB with the datapath stopped and 5.9 us
+of streaming, and P = 8 about one frame from block P. In operation release
+1.2 draws 262.5 mW against 230.7 mW over the whole run, and drops
+2.38% and 2.61% on VDD and VSS (run 038); the power by group is in run 038's
+record.
+
 Timing budget
 -------------
 
@@ -826,7 +840,10 @@ pitch, which leaves the 1 um that wide metal needs to the other rail. M8
 and M9 carry no signals. The drop is then 2.30% on VDD and 2.59% on VSS
 (run 019), at 270 mW for the workload's window after block 8, of which the
 28 macros take 84 mW at the specification's figures. The bump include has
-304 feed points on VDD and 288 on VSS.
+304 feed points on VDD and 288 on VSS. In operation, over four whole frames
+of streaming, the derivative draws 300.9 mW and drops 2.65% on VDD and 2.97%
+on VSS (run 038), again in the northwest corner over the forward FFT's delay
+line, 0.03 points under the limit.
 
 Clock at P = 8
 ^^^^^^^^^^^^^^
@@ -1030,6 +1047,12 @@ estimate 265 to 275 mW.
 The static drop follows the current. Release 1.2's 2.53% on VSS becomes
 about 2.9% at 265 mW on the present grid, too close to the 3% limit, so the
 grid is strengthened before placement.
+
+These figures were whole-run figures, mostly power-up and kernel loading.
+Read again in operation on the unchanged layouts (run 038), release 1.2
+draws 262.5 mW and the grade 303.6 mW, 1.16 times as much, near the
+1.6/1.4 = 1.14 of the clock, and the grade drops 2.64% and 2.48% on VDD and
+VSS, under the 3% limit on the strengthened grid.
 
 Power grid
 ^^^^^^^^^^

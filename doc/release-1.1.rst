@@ -26,8 +26,50 @@ Own checks on the same build                           all passed               
 Release 1.0 rebuilt, ``signoff run signoff/fdc.toml``  byte-identical, SIGNOFF PASS    020
 =====================================================  ==============================  ===
 
-The figures against the specification are in the README's second targets
-table and in the run records. The pending list is empty.
+The figures against the specification are in the table below and in the
+run records. The pending list is empty.
+
+Measured against targets
+------------------------
+
+This table is the README's at commit a869de8, the last that held it. The static drop was read at the power of the workload from the first output
+of block P to its end, about one frame of streaming.
+
+==================================  ==================  ========================  ===  =======
+Target                              Specification       Measured                  Run  Commit
+==================================  ==================  ========================  ===  =======
+Throughput                          1 sample per cycle  1.0                       022  d5f8426
+Latency, RTL                        at most 640 cycles  640 on every channel      022  d5f8426
+Latency, routed netlist             at most 640 cycles  640 on every channel      022  d5f8426
+Setup at SS, 714 ps, 5% OCV         slack >= 0          +53.3 ps                  022  d5f8426
+Hold at SS, TT and FF, both modes   slack >= 0          +6.3 ps (FF)              022  d5f8426
+Clock insertion delay at SS         at most 380 ps      368.3 ps                  022  d5f8426
+Clock skew at SS                    at most 60 ps       48.1 ps                   022  d5f8426
+SLVT share                          at most 35%         4.8%                      022  d5f8426
+Static IR drop per rail             at most 3%          2.59% (VSS), 2.30% (VDD)  022  d5f8426
+Die area, first full pass           at most 84,670 um2  84,669 um2                022  d5f8426
+Placed cells                        about 98,500        104,367                   022  d5f8426
+SRAM macros, no 2048x39             28 at P = 8         28, none                  022  d5f8426
+Starting utilization                62%                 62% (65.7% routed)        022  d5f8426
+Input window high-water, RTL        at most 128         121                       022  d5f8426
+Input window high-water, routed     at most 128         121                       022  d5f8426
+Output buffer high-water, RTL       at most 128         78                        022  d5f8426
+Output buffer high-water, routed    at most 128         78                        022  d5f8426
+Router markers and DRC              none                0 and 0                   022  d5f8426
+Coverage, lines and branches        90%                 99.0% and 98.2%           022  d5f8426
+Mutants caught, all and control     85% and 70%         93.3% and 90%             022  d5f8426
+Sign-off                            SIGNOFF PASS        SIGNOFF PASS              022  d5f8426
+==================================  ==================  ========================  ===  =======
+
+The clock figures are the project's own over every sink; the sign-off run
+reads 352.5 ps and 46.4 ps over the registers. Synthesis gave 85,316 cells,
+and the layout added 22% (hold and repair buffers, the tree and the scan
+gates), against 16% at P = 6. The die-area goal is the outline of the first
+full pass (run 018), held in the derivative's configuration. The M8 and M9
+straps are 2 um wide at a 6 um pitch for each rail, against 1.6 um at 8 um
+in the release, because the chip's last bump row lies 52 um below the top
+of the taller core (run 018).
+
 
 Views
 -----

@@ -37,7 +37,7 @@ every sink, SLVT 13.2%, static drop 2.57% (VDD) and 2.40% (VSS), 264.9 mW,
 no router marker and no DRC marker. With the new bench, coverage reads
 99.0% of lines and 98.2% of branches and the mutant runs catch 93.3% of all
 mutants and 90% of the control ones, as release 1.2 does at 714 ps. The
-README's third table has every figure with its run.
+README's targets table has every figure with its run.
 
 The sign-off of run 033 stayed open on two runs of the testbench whose
 expectations were tied to the 714 ps period. The bench now counts core
@@ -78,3 +78,15 @@ Known limitations
 * The bench's calibrated runs fail by their bound when ``pclk`` runs at an
   exact ratio with its edges on core edges. CI runs the clock sweep at three
   of its eight periods.
+
+Correction: power in operation (run 038)
+----------------------------------------
+
+The grade's 264.9 mW and its static drop of 2.57% (VDD) and 2.40% (VSS)
+were taken over the whole workload run, about 90 us of power-up and kernel
+loading over APB with the datapath stopped and 5.9 us of streaming. Over four
+whole frames of streaming after every lane reaches the output, on the
+unchanged layout, the grade draws 303.6 mW and drops 2.64% (VDD), 2.48% (VSS), under the
+3% limit on each rail, and ``--release`` passed again (run 038). The
+checksums of its netlist, routed DEF and GDS are now in
+``runs/fdc_1600.sha256``, from a clean build of 9973fd2, and CI checks them.
