@@ -388,7 +388,14 @@ the modes' (all passed), and the power figures.
 CI
 --
 
-CI_TEXT
+``.ci/run`` on a clean clone of b29c279 (the last commit that changes more
+than documents and records) with an empty HOME, alone on the machine at 4
+threads a design: 108 of 108 steps passed in 25.4 minutes (19:23:34 to
+19:48:59), within the 30-minute aim. The three new steps (the grade's
+checksums, their test on an altered DEF, and the power report's test) took
+3 s each. The longest steps were the sign-off function runs (880 s for P = 8,
+758 s for the grade, 716 s for the base, 706 s for release 1.2), which repeat
+the longer workload; run 037's CI took 24.5 minutes for 105 steps.
 
 Open
 ----
