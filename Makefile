@@ -580,18 +580,19 @@ hold-padding: $(FLOW_DIR)/cts.odb $(ROUTED)
 # gates, registers, hold cells, spares, taps and fill, logic) and by macro instance; the groups must add up to
 # the run's power_mw. test-power-groups runs it on a small file of tests/power_groups and on broken copies of it.
 POWER_GROUPS_TEST := $(BUILD)/tmp/power_groups
+MACRO_MW = $(call config_value,macro_mw)
 .PHONY: power-groups test-power-groups
 power-groups:
-	python3 checks/power_groups.py $(SIGNOFF_OUT)/power/instances.tsv --config signoff/$(CONFIG).toml \
+	python3 checks/power_groups.py $(SIGNOFF_OUT)/power/instances.tsv --macro-mw "$(MACRO_MW)" \
 		--report $(SIGNOFF_OUT)/report.json --out $(REPORT_DIR)/power_groups.txt
 
 test-power-groups:
 	@rm -rf $(POWER_GROUPS_TEST) && mkdir -p $(POWER_GROUPS_TEST)
-	python3 checks/power_groups.py tests/power_groups/instances.tsv --config signoff/$(CONFIG).toml \
+	python3 checks/power_groups.py tests/power_groups/instances.tsv --macro-mw "$(MACRO_MW)" \
 		> $(POWER_GROUPS_TEST)/good.log
 	grep -Eq '^hold cells +1 ' $(POWER_GROUPS_TEST)/good.log
 	grep -v '^hold' tests/power_groups/instances.tsv > $(POWER_GROUPS_TEST)/no_hold.tsv
-	python3 checks/power_groups.py $(POWER_GROUPS_TEST)/no_hold.tsv --config signoff/$(CONFIG).toml \
+	python3 checks/power_groups.py $(POWER_GROUPS_TEST)/no_hold.tsv --macro-mw "$(MACRO_MW)" \
 		| grep -Eq '^hold cells +0 +empty'
 	{ cat tests/power_groups/instances.tsv; printf 'u_x\tAND2x2_ASAP7_75t_L\t0.1\n'; } > $(POWER_GROUPS_TEST)/short_line.tsv
 	{ cat tests/power_groups/instances.tsv; printf 'u_x\tAND2x2_ASAP7_75t_L\tnan?\t0\t0\t0\n'; } > $(POWER_GROUPS_TEST)/text.tsv
@@ -600,11 +601,11 @@ test-power-groups:
 	sed 1d tests/power_groups/instances.tsv > $(POWER_GROUPS_TEST)/no_header.tsv
 	echo '{"figures": {"power_mw": 20.0}}' > $(POWER_GROUPS_TEST)/report.json
 	for input in short_line text two_groups no_group no_header missing; do \
-		if python3 checks/power_groups.py $(POWER_GROUPS_TEST)/$$input.tsv --config signoff/$(CONFIG).toml \
+		if python3 checks/power_groups.py $(POWER_GROUPS_TEST)/$$input.tsv --macro-mw "$(MACRO_MW)" \
 			> $(POWER_GROUPS_TEST)/$$input.log; then echo "power-groups passed on $$input"; exit 1; fi; \
 		grep -H 'power-groups: FAIL' $(POWER_GROUPS_TEST)/$$input.log || exit 1; \
 	done
-	! python3 checks/power_groups.py tests/power_groups/instances.tsv --config signoff/$(CONFIG).toml \
+	! python3 checks/power_groups.py tests/power_groups/instances.tsv --macro-mw "$(MACRO_MW)" \
 		--report $(POWER_GROUPS_TEST)/report.json > $(POWER_GROUPS_TEST)/other_sum.log
 	grep -H 'power-groups: FAIL' $(POWER_GROUPS_TEST)/other_sum.log
 	@echo "test-power-groups: the report failed on every broken input, as it should"

@@ -5,7 +5,8 @@ Reads power/instances.tsv of a sign-off run (one row an instance: name, cell, in
 power in W, and their total) and puts every instance in exactly one group:
 
   macro TYPE            the macros of one type, at their Liberty power; the specification's fixed figure for
-                        the type (the configuration's [power.macro_mw]) is given beside it
+                        the type (the limits' [power.macro_mw], as flow/config_value.py reads it) is given
+                        beside it
   clock tree            buffers and inverters of the clock network, by the names the tree stage gives them
   clock gates           integrated clock-gating cells that are not spares
   registers             flip-flops and latches that are not spares
@@ -28,7 +29,6 @@ import fnmatch
 import json
 import os
 import sys
-import tomllib
 
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 
@@ -109,28 +109,17 @@ def read_instances(path):
     return rows
 
 
-def fixed_macro_mw(config_path):
-    """[power.macro_mw] of a configuration and the files it includes."""
+def fixed_macro_mw(text):
+    """The specification's figure of each macro type, as flow/config_value.py gives it: NAME=MW separated by spaces."""
     fixed = {}
-    seen = set()
-
-    def read(path):
-        if path in seen:
-            return
-        seen.add(path)
-        if not os.path.isfile(path):
-            raise ReportError(f"no configuration {path}")
-        with open(path, "rb") as handle:
-            data = tomllib.load(handle)
-        includes = data.get("include", [])
-        for include in [includes] if isinstance(includes, str) else includes:
-            read(include)
-        for macro, value in data.get("power", {}).get("macro_mw", {}).items():
-            if macro in fixed and fixed[macro] != value:
-                raise ReportError(f"{path}: a second fixed figure for {macro}")
-            fixed[macro] = float(value)
-
-    read(config_path)
+    for entry in text.split():
+        name, _, value = entry.partition("=")
+        try:
+            fixed[name] = float(value)
+        except ValueError:
+            raise ReportError(f"fixed macro figure {entry!r} is not NAME=MW") from None
+    if not fixed:
+        raise ReportError("no fixed macro figure given")
     return fixed
 
 
@@ -154,7 +143,7 @@ def build_report(rows, fixed, label):
     macro_types = sorted(name for name in groups if name.startswith("macro "))
     for name in macro_types:
         if name[len("macro "):] not in fixed:
-            raise ReportError(f"no fixed figure for {name} in the configuration")
+            raise ReportError(f"no fixed figure for {name} in the limits")
     fixed_total = sum(fixed[name[len("macro "):]] * groups[name][0] for name in macro_types)
     liberty_total = sum(entry[4] for entry in groups.values()) * 1e3
     whole = liberty_total + fixed_total
@@ -198,13 +187,14 @@ def build_report(rows, fixed, label):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("instances", help="power/instances.tsv of a sign-off run")
-    parser.add_argument("--config", required=True, help="the design's sign-off configuration, for the fixed macro figures")
+    parser.add_argument("--macro-mw", required=True,
+                        help="fixed figure of each macro type, NAME=MW separated by spaces (config_value.py macro_mw)")
     parser.add_argument("--report", help="report.json of the same run: the sum must equal its power_mw")
     parser.add_argument("--out", help="also write the report here")
     arguments = parser.parse_args()
     try:
         rows = read_instances(arguments.instances)
-        fixed = fixed_macro_mw(arguments.config)
+        fixed = fixed_macro_mw(arguments.macro_mw)
         lines, whole = build_report(rows, fixed, arguments.instances)
         if arguments.report:
             if not os.path.isfile(arguments.report):
