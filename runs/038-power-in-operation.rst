@@ -397,6 +397,13 @@ checksums, their test on an altered DEF, and the power report's test) took
 758 s for the grade, 716 s for the base, 706 s for release 1.2), which repeat
 the longer workload; run 037's CI took 24.5 minutes for 105 steps.
 
+After a reading of the change, the power report took its fixed macro figures
+from the configuration reader that the make file already uses instead of a
+reader of its own (8257a8a; same sums on the standby runs of release 1.2 and
+the grade). CI on a clean clone of 8257a8a, under the same conditions, passed
+108 of 108 steps in 25.1 minutes (19:51:27 to 20:16:32). The sign-offs above
+ran the report's first version inside ``make signoff``.
+
 Open
 ----
 
