@@ -12,7 +12,7 @@ run_gate_simulation = $(SIMULATOR) sim -f $(1) --top $(2) -nospecify $(if $(4),+
 EQUIVALENCE_BUDGET := 600
 # $(call run_hint_synthesis,HINTS_DIR,OUT_DIR,LOG)
 run_hint_synthesis = $(SYNTHESIS) tools/eqcheck_synth.tcl $(1) $(DESIGN) $(KIT_DIR) $(2) $(PARTITIONS) $(THREADS) \
-	constraints/fdc_func.sdc > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	constraints/fdc_func.sdc '$(DEFINES)' > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 # $(call write_reference,REFERENCE,LIBERTY,LOG)
 write_reference = $(SYNTHESIS) ref --top fdc $(addprefix --lib ,$(2)) -o $(1) --findings $(basename $(1)).findings \
 	--remove-port scan_out --threads $(THREADS) $(addprefix -D ,$(DEFINES)) $(RTL_FILES) > $(3) 2>&1 \

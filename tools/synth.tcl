@@ -1,4 +1,4 @@
-lassign $argv design_json kit_dir out_dir partitions threads sdc_file
+lassign $argv design_json kit_dir out_dir partitions threads sdc_file defines
 
 # The interpreter has no JSON package, so pick the top-level "files" list by hand
 proc design_files {path} {
@@ -63,7 +63,14 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 8
 set_keep_hierarchy -all -across
 
 # DESIGN
-read_rtl -top fdc -define FDC_PARTITIONS=$partitions {*}[design_files $design_json]
+# The lane count comes first, as it always has; the design description's other defines follow it.
+set define_options [list -define FDC_PARTITIONS=$partitions]
+foreach define $defines {
+    if {![string match FDC_PARTITIONS=* $define]} {
+        lappend define_options -define $define
+    }
+}
+read_rtl -top fdc {*}$define_options {*}[design_files $design_json]
 link_design fdc
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $sdc_file] $sdc_file
 

@@ -1,7 +1,7 @@
 # SYNTHESIS
 SYNTHESIS := gatesyn
 run_synthesis = $(SYNTHESIS) tools/synth.tcl $(DESIGN) $(KIT_DIR) $(SYNTH_DIR) $(PARTITIONS) $(THREADS) \
-	constraints/fdc_func.sdc > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	constraints/fdc_func.sdc '$(DEFINES)' > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 
 # LAYOUT
 # $(call run_layout,SCRIPT,LOG)
