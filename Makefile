@@ -95,7 +95,7 @@ $(CHANGED_DIR)/%: $(CHANGED_DIR)/applied ;
 changed: $(CHANGED_DIR)/applied
 
 # SYNTHESIS
-$(eval $(call content_stamp,synth,$(DESIGN) $(RTL_FILES) $(SOURCE)rtl/fdc_partitions.vh tools/synth.tcl $(CONSTRAINTS) $(KIT_DIR)/manifest.sum,$(PARTITIONS)))
+$(eval $(call content_stamp,synth,$(DESIGN) $(RTL_FILES) $(SOURCE)rtl/fdc_partitions.vh tools/synth.tcl $(CONSTRAINTS) $(KIT_DIR)/manifest.sum,$(PARTITIONS) $(DEFINES)))
 $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sum
 	@mkdir -p $(SYNTH_DIR)
 	$(run_synthesis)
@@ -630,6 +630,22 @@ standby-power: $(SYNTH_NETLIST) $(FLOW_DIR)/final.gds
 		print("standby power of $(CONFIG), $(STANDBY_FROM_NS) to $(STANDBY_TO_NS) ns:", \
 		", ".join(f"{key} {figures[key]:.3f}" for key in ("power_mw", "macro_power_mw", "clock_power_mw", \
 		"sequential_power_mw", "combinational_power_mw", "leakage_power_mw")))' $(STANDBY_DIR)/signoff/report.json
+
+# ENABLED CYCLES
+# Clock edges and enabled edges of every macro port in the power window, from the workload run on the design's
+# RTL, with the clock-pin power that a gate would save in the idle cycles. ENABLE_COUNT_POWER names a sign-off
+# power report by instance to list beside.
+ENABLE_COUNT_DIR := $(BUILD)/enable_counts
+ENABLE_COUNT_POWER ?=
+.PHONY: enable-counts
+enable-counts: $(RTL_FILES) $(BENCH_FILES) $(KIT_DIR)/manifest.sum
+	@mkdir -p $(ENABLE_COUNT_DIR)
+	$(call bench_file_list,$(SOURCE)rtl,$(RTL_FILES) tests/power/enable_count.sv,$(ENABLE_COUNT_DIR)/files.f)
+	$(call build_bench,$(ENABLE_COUNT_DIR)/files.f,$(BENCH_TOP),$(ENABLE_COUNT_DIR)/obj,$(ENABLE_COUNT_DIR)/build.log)
+	python3 checks/enable_counts.py $(ENABLE_COUNT_DIR)/obj/bench --out $(ENABLE_COUNT_DIR) \
+		--plusargs '$(BENCH_SEED) +period_ns=$(shell python3 -c 'print($(FDC_CLK_PERIOD_PS) / 1000)')' \
+		--liberty $(addprefix $(KIT_DIR)/lib/,$(addsuffix .lib,$(MACROS))) \
+		$(if $(ENABLE_COUNT_POWER),--instances $(ENABLE_COUNT_POWER))
 
 # PICTURES
 picture: $(FLOW_DIR)/place.odb
