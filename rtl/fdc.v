@@ -198,6 +198,9 @@ module fdc #(
   fdc_input_window u_input_window (
     .clk            (clk),
     .reset          (core_reset),
+`ifdef FDC_MACRO_GATES
+    .scan_en        (scan_en),
+`endif
     .flush          (flush),
     .locked         (status_locked),
     .sweep_active   (sweep_active),
@@ -301,6 +304,9 @@ module fdc #(
   fdc_spectra_delay u_spectra_delay (
     .clk           (clk),
     .reset         (core_reset),
+`ifdef FDC_MACRO_GATES
+    .scan_en       (scan_en),
+`endif
     .flush         (flush),
     .sweep         (sweep_active),
     .sweep_address (sweep_address),
@@ -334,6 +340,9 @@ module fdc #(
       ) u_lane (
         .clk            (clk),
         .reset          (core_reset),
+`ifdef FDC_MACRO_GATES
+        .scan_en        (scan_en),
+`endif
         .in_valid       (history_valid),
         .in_tag         (history_tag),
         .in_odd         (history_odd),
@@ -480,6 +489,9 @@ module fdc #(
   fdc_output_buffer u_output_buffer (
     .clk           (clk),
     .reset         (core_reset),
+`ifdef FDC_MACRO_GATES
+    .scan_en       (scan_en),
+`endif
     .flush         (flush),
     .locked        (status_locked),
     .frame_odd     (frame_odd),

@@ -2,6 +2,9 @@
 module fdc_input_window (
   input  wire        clk,
   input  wire        reset,
+`ifdef FDC_MACRO_GATES
+  input  wire        scan_en,
+`endif
   input  wire        flush,
   input  wire        locked,
 
@@ -137,6 +140,10 @@ module fdc_input_window (
     .write      (ram0_write),
     .address    (ram0_address),
     .write_data (ram0_write_data),
+`ifdef FDC_MACRO_GATES
+    .reset      (reset),
+    .scan_en    (scan_en),
+`endif
     .read_data  (ram0_read_data)
   );
 
@@ -146,6 +153,10 @@ module fdc_input_window (
     .write      (ram1_write),
     .address    (ram1_address),
     .write_data (ram1_write_data),
+`ifdef FDC_MACRO_GATES
+    .reset      (reset),
+    .scan_en    (scan_en),
+`endif
     .read_data  (ram1_read_data)
   );
 

@@ -4,6 +4,9 @@ module fdc_mac_lane #(
 ) (
   input  wire         clk,
   input  wire         reset,
+`ifdef FDC_MACRO_GATES
+  input  wire         scan_en,
+`endif
 
   input  wire         in_valid,
   input  wire [4:0]   in_tag,
@@ -131,6 +134,10 @@ module fdc_mac_lane #(
     .write      (write_a),
     .address    (address_a),
     .write_data (clear ? 128'd0 : merged_a),
+`ifdef FDC_MACRO_GATES
+    .reset      (reset),
+    .scan_en    (scan_en),
+`endif
     .read_data  (set_a_read)
   );
 
@@ -140,6 +147,10 @@ module fdc_mac_lane #(
     .write      (write_b),
     .address    (address_b),
     .write_data (clear ? 128'd0 : merged_b),
+`ifdef FDC_MACRO_GATES
+    .reset      (reset),
+    .scan_en    (scan_en),
+`endif
     .read_data  (set_b_read)
   );
 

@@ -2,6 +2,9 @@
 module fdc_output_buffer (
   input  wire        clk,
   input  wire        reset,
+`ifdef FDC_MACRO_GATES
+  input  wire        scan_en,
+`endif
   input  wire        flush,
   input  wire        locked,
   input  wire        frame_odd,
@@ -132,6 +135,10 @@ module fdc_output_buffer (
     .write      (ram0_write),
     .address    (ram0_write ? write_address : read_address),
     .write_data (write_word),
+`ifdef FDC_MACRO_GATES
+    .reset      (reset),
+    .scan_en    (scan_en),
+`endif
     .read_data  (ram0_read_data)
   );
 
@@ -141,6 +148,10 @@ module fdc_output_buffer (
     .write      (ram1_write),
     .address    (ram1_write ? write_address : read_address),
     .write_data (write_word),
+`ifdef FDC_MACRO_GATES
+    .reset      (reset),
+    .scan_en    (scan_en),
+`endif
     .read_data  (ram1_read_data)
   );
 

@@ -2,6 +2,9 @@
 module fdc_spectra_delay (
   input  wire         clk,
   input  wire         reset,
+`ifdef FDC_MACRO_GATES
+  input  wire         scan_en,
+`endif
   input  wire         flush,
   input  wire         sweep,
   input  wire [7:0]   sweep_address,
@@ -87,6 +90,10 @@ module fdc_spectra_delay (
     .write      (bank_write[0]),
     .address    (bank_address[0]),
     .write_data (bank_write_data[0]),
+`ifdef FDC_MACRO_GATES
+    .reset      (reset),
+    .scan_en    (scan_en),
+`endif
     .read_data  (bank_read[0])
   );
 
@@ -96,6 +103,10 @@ module fdc_spectra_delay (
     .write      (bank_write[1]),
     .address    (bank_address[1]),
     .write_data (bank_write_data[1]),
+`ifdef FDC_MACRO_GATES
+    .reset      (reset),
+    .scan_en    (scan_en),
+`endif
     .read_data  (bank_read[1])
   );
 
@@ -105,6 +116,10 @@ module fdc_spectra_delay (
     .write      (bank_write[2]),
     .address    (bank_address[2]),
     .write_data (bank_write_data[2]),
+`ifdef FDC_MACRO_GATES
+    .reset      (reset),
+    .scan_en    (scan_en),
+`endif
     .read_data  (bank_read[2])
   );
 
@@ -114,6 +129,10 @@ module fdc_spectra_delay (
     .write      (bank_write[3]),
     .address    (bank_address[3]),
     .write_data (bank_write_data[3]),
+`ifdef FDC_MACRO_GATES
+    .reset      (reset),
+    .scan_en    (scan_en),
+`endif
     .read_data  (bank_read[3])
   );
 
