@@ -13,17 +13,40 @@ set dbu [$block getDefUnits]
 # MACRO CLOCK PINS
 # The tree builder would give the SRAMs a tree of their own, clocked apart from their registers,
 # so their clock pins come off now and go onto the register tree once it stands.
+# A macro pin behind a clock gate of its own stays on the gate, and the gate's clock pin comes off instead.
+proc macro_gate {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} {
+        return ""
+    }
+    set gate [$driver getInst]
+    if {![string match ICG* [[$gate getMaster] getName]] || [llength [$net getITerms]] != 2} {
+        return ""
+    }
+    return $gate
+}
+
 set macro_clocks {}
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+            set gate [macro_gate $iterm]
+            if {$gate ne ""} {
+                dict lappend macro_gates [$inst getName] [list [[$iterm getMTerm] getName] $gate]
+                [$gate findITerm CLK] disconnect
+                continue
+            }
             dict lappend macro_clocks [$inst getName] [[$iterm getMTerm] getName]
             $iterm disconnect
         }
     }
+}
+if {[dict size $macro_gates] > 0} {
+    puts "cts: [llength [concat {*}[dict values $macro_gates]]] macro clock pins behind gates of their own"
 }
 
 # TRUNK
@@ -159,6 +182,48 @@ dict for {name pins} $macro_clocks {
     dict set macro_buffers $name [sta::sta_to_db_inst $buffer]
 }
 
+# GATED MACROS ONTO THE TREE
+# A gate drives its macro pin through a buffer beside the pin, so the gate's output slew stays off the macro.
+# Gate and buffer take about one tree level more than the buffer alone, so the gate hangs one level above the
+# nearest leaf's feed.
+proc tree_parent {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} {
+        return $net
+    }
+    return [[[$driver getInst] findITerm A] getNet]
+}
+set gate_inputs {}
+dict for {name entries} $macro_gates {
+    set macro [$block findInst $name]
+    foreach entry $entries {
+        lassign $entry pin gate
+        set box [[$macro findITerm $pin] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set best ""
+        foreach leaf $leaves {
+            lassign [centre_of $leaf] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        set feed [tree_parent [[$best findITerm A] getNet]]
+        set side [expr {[$macro getOrient] in {MY R180} ? $macro_halo + 1.0 : -$macro_halo - 1.0}]
+        set ypos [expr {$y > $band_y ? $y - 2.0 : $y + 2.0}]
+        insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list [sta::db_to_sta_pin [$macro findITerm $pin]]] \
+            -location [list [expr {$x + $side}] $ypos] -buffer_name clk_macro -net_name clk_macro
+        set gate_y [expr {$y > $band_y ? $ypos - 1.5 : $ypos + 1.5}]
+        $gate setLocation [expr {round(($x + $side) * $dbu)}] [expr {round($gate_y * $dbu)}]
+        [$gate findITerm CLK] connect $feed
+        dict set gate_inputs "$name/$pin" [list [$gate findITerm CLK] [$macro findITerm $pin]]
+        puts [format "cts: gate %s of %s/%s hung on %s at %.1f %.1f um" [$gate getName] $name $pin [$feed getName] \
+            [expr {$x + $side}] $gate_y]
+    }
+}
+
 # A macro that comes out late against the registers moves one level up the tree.
 estimate_parasitics -placement
 set registers [lsort -real [lmap pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock == 1"] {
@@ -183,6 +248,23 @@ dict for {name buffer} $macro_buffers {
     }
 }
 puts "cts: [dict size $macro_clocks] macros hung on the register tree, $raised of them one level up"
+
+# Gates whose macro pin is still late move one more level up.
+set gates_raised 0
+dict for {name pins} $gate_inputs {
+    lassign $pins input macro_pin
+    set late [expr {[clock_arrival [sta::db_to_sta_pin $macro_pin] SS] - $median}]
+    set upper [tree_parent [$input getNet]]
+    if {$late > $macro_late && $upper ne [$input getNet]} {
+        $input disconnect
+        $input connect $upper
+        incr gates_raised
+        puts [format "cts: gate of %s %.1f ps late, raised to %s" $name $late [$upper getName]]
+    }
+}
+if {[dict size $gate_inputs] > 0} {
+    puts "cts: [dict size $gate_inputs] gated macro pins hung on the register tree, $gates_raised of them raised again"
+}
 
 # A raised macro that now comes before the earliest register goes back to its leaf, where it stays within the
 # registers' spread. Its input pins then need more hold padding, which its reads can pay for.
@@ -217,7 +299,7 @@ report_clock_tree cts_tree
 # Both corners are loaded, so setup is repaired at SS and hold at SS and FF in one pass.
 hook cts_repair
 repair_design
-repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+repair_setup_and_hold $setup_margin $hold_margin
 repair_hold_in_modes $hold_margin
 detailed_placement
 improve_placement

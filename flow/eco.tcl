@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup_margin $route_setup_margin -hold_margin $eco_hold_margin
+repair_setup_and_hold $route_setup_margin $eco_hold_margin
 repair_hold_in_modes $eco_hold_margin
 
 # LEGALISE NEW AND RESIZED CELLS ONLY

@@ -20,7 +20,7 @@ report_timing_summary groute
 global_route -start_incremental
 hook route_repair
 repair_design
-repair_timing -setup_margin $route_setup_margin -hold_margin $route_hold_margin
+repair_setup_and_hold $route_setup_margin $route_hold_margin
 repair_hold_in_modes $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repaired.rpt

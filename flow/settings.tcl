@@ -78,6 +78,7 @@ set gated_span 25.0                   ;# um, side of the squares that group the 
 set gated_fanout 16
 set setup_margin 10
 set hold_margin 10
+set hold_buffer ""                    ;# a cell freed for hold padding alone, or none for the repair's own choice
 
 # ROUTE
 set top_signal_layer M7
@@ -187,6 +188,7 @@ proc report_clock_tree {stage} {
 # Case analysis changes which conditional arcs the cells time, and the full adders' arcs read up to 25 ps
 # faster with scan_en held than with it free.
 proc repair_hold_in_modes {margin} {
+    hold_buffer_free 1
     foreach value {0 1} {
         set_case_analysis $value [get_ports scan_en]
         set_case_analysis $value [get_ports scan_mode]
@@ -194,6 +196,31 @@ proc repair_hold_in_modes {margin} {
     }
     set_case_analysis 0 [get_ports scan_mode]
     unset_case_analysis [get_ports scan_en]
+    hold_buffer_free 0
+}
+
+# Setup, then hold. Where a configuration names a hold buffer, hold repair takes it (the repair pads with the
+# buffer of most delay per area), and no other repair may.
+proc repair_setup_and_hold {setup_margin hold_margin} {
+    if {$::hold_buffer eq ""} {
+        repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+        return
+    }
+    repair_timing -setup -setup_margin $setup_margin
+    hold_buffer_free 1
+    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
+    hold_buffer_free 0
+}
+
+proc hold_buffer_free {free} {
+    if {$::hold_buffer eq ""} {
+        return
+    }
+    if {$free} {
+        unset_dont_use $::hold_buffer
+    } else {
+        set_dont_use $::hold_buffer
+    }
 }
 
 proc hook {name} {
