@@ -57,7 +57,7 @@ CONSTRAINTS := $(wildcard constraints/*.sdc)
 SETTINGS := flow/settings.tcl $(wildcard flow/$(CONFIG).tcl)
 
 .PHONY: all cases ci changed kit synth floorplan pdn scan place cts route final views early picture picture-routed \
-	check-floorplan check-floorplan-final test-check-floorplan check-2048 test-check-2048 check-clock-tree test-check-clock-tree \
+	check-floorplan check-floorplan-final test-check-floorplan check-2048 test-check-2048 check-clock-tree check-clock-tree-cts test-check-clock-tree \
 	check-slvt test-check-slvt route-gate test-route-gate hold-classes bench-figures channel-congestion kernel-read bump-feeds check-bump-feeds test-check-bump-feeds signoff signoff-run signoff-quick clean FORCE
 .DELETE_ON_ERROR:
 
@@ -329,6 +329,12 @@ check-clock-tree: $(ROUTED)
 		$(call run_layout,checks/clock_tree.tcl,$(REPORT_DIR)/check_clock_tree.log)
 	@grep "check-clock-tree: [A-Z]" $(REPORT_DIR)/check_clock_tree.log
 
+# The same measure at the tree stage, on placement estimates, before routing
+check-clock-tree-cts: $(FLOW_DIR)/cts.odb
+	CHECK_ODB=$(FLOW_DIR)/cts.odb CHECK_SPEF=placement \
+		$(call run_layout,checks/clock_tree.tcl,$(REPORT_DIR)/check_clock_tree_cts.log)
+	@grep "check-clock-tree: [A-Z]" $(REPORT_DIR)/check_clock_tree_cts.log
+
 # A tree whose leaf buffers in the east half are cut to the smallest size must fail the check.
 test-check-clock-tree: $(ROUTED)
 	@mkdir -p $(BUILD)/tmp
@@ -566,6 +572,18 @@ hold-classes: $(ROUTED)
 	done
 	@cat $(REPORT_DIR)/hold_classes_func.rpt $(REPORT_DIR)/hold_classes_shift.rpt
 
+# MACRO GATES
+# Clock-gating setup and hold at the gates that drive macro clock pins, one session a stage, mode and corner
+GATE_STAGES ?= place cts final
+.PHONY: gate-checks
+gate-checks: $(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(GATE_STAGES)))
+	for stage in $(GATE_STAGES); do for mode in func shift; do for corner in SS FF; do \
+		GATE_STAGE=$$stage TIMING_MODE=$$mode GATE_CORNER=$$corner \
+			$(call run_layout,flow/gate_checks.tcl,$(REPORT_DIR)/gate_checks_$${stage}_$${mode}_$$corner.log) || exit 1; \
+	done; done; done
+	@cat $(foreach stage,$(GATE_STAGES),$(foreach mode,func shift,$(foreach corner,SS FF,\
+		$(REPORT_DIR)/gate_checks_$(stage)_$(mode)_$(corner).rpt)))
+
 # HOLD PADDING BY CLASS
 # Setup ends at SS by class of path, with the hold cells on each worst path, after the tree and after routing
 .PHONY: hold-padding
@@ -614,17 +632,14 @@ test-power-groups:
 # Power with the clocks running and the datapath stopped: the workload run's power while it loads the kernels
 # over APB, from STANDBY_FROM_NS to STANDBY_TO_NS, which lie inside the loading at every P and period (it runs
 # from about 0.3 us to the enable at about 90 us). Sign-off's power group reads it on a copy of the
-# configuration whose window is those times; the copy and the run stay in build/.
+# configuration and its includes whose window is those times; the copies and the run stay in build/.
 STANDBY_FROM_NS ?= 20000
 STANDBY_TO_NS ?= 80000
 STANDBY_DIR := $(BUILD)/standby
 .PHONY: standby-power
 standby-power: $(SYNTH_NETLIST) $(FLOW_DIR)/final.gds
-	@mkdir -p $(STANDBY_DIR)
-	sed -e 's/^from_ns = .*/from_ns = $(STANDBY_FROM_NS)/' -e 's/^to_ns = .*/to_ns = $(STANDBY_TO_NS)/' \
-		signoff/$(CONFIG).toml > $(STANDBY_DIR)/$(CONFIG).toml
-	grep -qx 'from_ns = $(STANDBY_FROM_NS)' $(STANDBY_DIR)/$(CONFIG).toml
-	grep -qx 'to_ns = $(STANDBY_TO_NS)' $(STANDBY_DIR)/$(CONFIG).toml
+	python3 flow/standby_config.py signoff/$(CONFIG).toml --from-ns $(STANDBY_FROM_NS) --to-ns $(STANDBY_TO_NS) \
+		--out $(STANDBY_DIR)
 	signoff run $(STANDBY_DIR)/$(CONFIG).toml --only power --out $(STANDBY_DIR)/signoff -j $(THREADS)
 	python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
 		print("standby power of $(CONFIG), $(STANDBY_FROM_NS) to $(STANDBY_TO_NS) ns:", \

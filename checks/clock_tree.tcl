@@ -123,5 +123,31 @@ foreach corner $corners {
     }
 }
 
+# SLEW
+# Read against the sink slew that the tree is built to, at the macro clock pins and at the clock pins of the
+# clock gates, over all corners
+set gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]
+set macro_pins [lmap pin $sinks {expr {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]] ? $pin : [continue]}}]
+set driver_pins {}
+foreach pin $macro_pins {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[[$iterm getMTerm] getName] in {A CLK}} {
+                lappend driver_pins [sta::db_to_sta_pin $iterm]
+            }
+        }
+    }
+}
+foreach {kind pins} [list "macro clock pins" $macro_pins "clock gate pins" $gate_pins \
+        "clock inputs of the cells that drive macro clock pins" [lsort -unique $driver_pins]] {
+    set slews [lsort -real -decreasing -index 0 [lmap pin $pins {list [get_property $pin slew_max] [get_full_name $pin]}]]
+    if {[llength $slews] == 0} {
+        continue
+    }
+    puts [format "check-clock-tree: INFO slew at %d %s at most %.1f ps at %s, the tree built to %.0f ps at SS" \
+        [llength $slews] $kind {*}[lindex $slews 0] $clock_sink_slew]
+}
+
 puts "check-clock-tree: [expr {$failures ? "FAIL" : "PASS"}] on $layout"
 exit [expr {$failures ? 1 : 0}]

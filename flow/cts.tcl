@@ -183,16 +183,8 @@ dict for {name pins} $macro_clocks {
 }
 
 # GATED MACROS ONTO THE TREE
-# A gate drives its macro pin through a buffer beside the pin, so the gate's output slew stays off the macro.
-# Gate and buffer take about one tree level more than the buffer alone, so the gate hangs one level above the
-# nearest leaf's feed.
-proc tree_parent {net} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} {
-        return $net
-    }
-    return [[[$driver getInst] findITerm A] getNet]
-}
+# A gated macro's gate takes the place of its clock buffer, beside the pin and fed from the nearest leaf's feed,
+# sized to drive the pin as the buffer does.
 set gate_inputs {}
 dict for {name entries} $macro_gates {
     set macro [$block findInst $name]
@@ -210,17 +202,15 @@ dict for {name entries} $macro_gates {
                 set best_distance $distance
             }
         }
-        set feed [tree_parent [[$best findITerm A] getNet]]
+        set feed [[$best findITerm A] getNet]
         set side [expr {[$macro getOrient] in {MY R180} ? $macro_halo + 1.0 : -$macro_halo - 1.0}]
         set ypos [expr {$y > $band_y ? $y - 2.0 : $y + 2.0}]
-        insert_buffer -buffer_cell $macro_clock_buffer -load_pins [list [sta::db_to_sta_pin [$macro findITerm $pin]]] \
-            -location [list [expr {$x + $side}] $ypos] -buffer_name clk_macro -net_name clk_macro
-        set gate_y [expr {$y > $band_y ? $ypos - 1.5 : $ypos + 1.5}]
-        $gate setLocation [expr {round(($x + $side) * $dbu)}] [expr {round($gate_y * $dbu)}]
+        $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
+        $gate setLocation [expr {round(($x + $side) * $dbu)}] [expr {round($ypos * $dbu)}]
         [$gate findITerm CLK] connect $feed
         dict set gate_inputs "$name/$pin" [list [$gate findITerm CLK] [$macro findITerm $pin]]
-        puts [format "cts: gate %s of %s/%s hung on %s at %.1f %.1f um" [$gate getName] $name $pin [$feed getName] \
-            [expr {$x + $side}] $gate_y]
+        puts [format "cts: gate %s of %s/%s, %s, on %s at %.1f %.1f um" [$gate getName] $name $pin $macro_gate_cell \
+            [$feed getName] [expr {$x + $side}] $ypos]
     }
 }
 
@@ -249,21 +239,20 @@ dict for {name buffer} $macro_buffers {
 }
 puts "cts: [dict size $macro_clocks] macros hung on the register tree, $raised of them one level up"
 
-# Gates whose macro pin is still late move one more level up.
 set gates_raised 0
 dict for {name pins} $gate_inputs {
     lassign $pins input macro_pin
     set late [expr {[clock_arrival [sta::db_to_sta_pin $macro_pin] SS] - $median}]
-    set upper [tree_parent [$input getNet]]
-    if {$late > $macro_late && $upper ne [$input getNet]} {
+    set driver [[$input getNet] getFirstOutput]
+    if {$late > $macro_late && $driver ne "NULL" && ![[$driver getInst] isDoNotTouch]} {
+        set upper [[[$driver getInst] findITerm A] getNet]
         $input disconnect
         $input connect $upper
         incr gates_raised
-        puts [format "cts: gate of %s %.1f ps late, raised to %s" $name $late [$upper getName]]
     }
 }
 if {[dict size $gate_inputs] > 0} {
-    puts "cts: [dict size $gate_inputs] gated macro pins hung on the register tree, $gates_raised of them raised again"
+    puts "cts: [dict size $gate_inputs] gated macro pins hung on the register tree, $gates_raised of them one level up"
 }
 
 # A raised macro that now comes before the earliest register goes back to its leaf, where it stays within the

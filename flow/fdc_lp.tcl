@@ -3,6 +3,7 @@
 set footprint flow/footprint_p6.tcl
 
 # CLOCK TREE
-# Hold padding takes the kit's cell of least power per ps of delay: HB4xp67 draws 0.31 fJ an edge for 56 ps at
-# SS, against 0.53 fJ for 25 ps of BUFx2, the padding of release 1.2.
-set hold_buffer HB4xp67_ASAP7_75t_L
+# Hold padding takes the kit's hold buffers, which draw less power for each ps of delay than any other buffer:
+# HB4xp67 0.31 fJ an edge for 56 ps at SS and HB1xp67 0.23 fJ for 22 ps, against 0.53 fJ for 25 ps of BUFx2,
+# the padding of release 1.2.
+set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

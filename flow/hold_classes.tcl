@@ -69,5 +69,58 @@ foreach class [lsort -command {apply {{a b} {expr {$::worst($a) < $::worst($b) ?
     set below [expr {[info exists near($class)] ? $near($class) : 0}]
     puts $report [format "%s %9.1f %9d %9d  %s" $class $worst($class) $count($class) $below $example($class)]
 }
+
+# HOLD CELLS BY CLASS
+# Each hold buffer counts toward the kind of pin, and at a macro the unit, where its chain of hold buffers ends.
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+array set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match hold* [$inst getName]]} {
+        continue
+    }
+    set ends {}
+    set nets [list [output_net $inst]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[string match hold* [[$iterm getInst] getName]]} {
+                lappend nets [output_net [$iterm getInst]]
+                continue
+            }
+            set kind [pin_kind [sta::db_to_sta_pin $iterm]]
+            if {$kind eq "macro"} {
+                append kind " [regsub {\.u_macro$} [regsub {^gen_lane\[[0-9]+\]} [string map {\\ {}} [[$iterm getInst] getName]] {gen_lane[*]}] {}]"
+            }
+            lappend ends $kind
+        }
+        foreach bterm [$net getBTerms] {
+            lappend ends port
+        }
+    }
+    set ends [lsort -unique $ends]
+    set end [expr {[llength $ends] == 1 ? [lindex $ends 0] : [llength $ends] == 0 ? "none" : "several"}]
+    incr held([format "%-40s %s" $end [[$inst getMaster] getName]])
+}
+puts $report ""
+puts $report [format "%-40s %-24s %9s" "hold cells ending on" cell cells]
+foreach key [lsort [array names held]] {
+    puts $report [format "%s %9d" $key $held($key)]
+}
+puts $report [format "%-65s %9d" total [tcl::mathop::+ 0 {*}[lmap key [array names held] {set held($key)}]]]
+
 close $report
 puts "hold classes: [array size worst] classes over [llength $paths] endpoints, written to hold_classes_$mode.rpt"

@@ -71,6 +71,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set clock_max_skew 30
 set clock_sink_slew 50                ;# ps at SS, for 60 ps at the typical corner
 set macro_clock_buffer BUFx16f_ASAP7_75t_L
+# A gate in a macro's place drives 25 fF of pin in about 33 ps with a 45 ps slew at SS, as the buffer does; an ICGx1
+# would take 134 ps and 268 ps. Synthesis and repair never take it.
+set macro_gate_cell ICGx8DC_ASAP7_75t_L
 set macro_late 15.0                   ;# ps after the registers' median at which a macro moves up the tree
 set macro_floor 0                     ;# 1: a raised macro clocked before every register goes back to its leaf
 set gated_buffer BUFx4f_ASAP7_75t_L
@@ -78,7 +81,7 @@ set gated_span 25.0                   ;# um, side of the squares that group the 
 set gated_fanout 16
 set setup_margin 10
 set hold_margin 10
-set hold_buffer ""                    ;# a cell freed for hold padding alone, or none for the repair's own choice
+set hold_buffers ""                   ;# cells freed for hold repair, or none
 
 # ROUTE
 set top_signal_layer M7
@@ -188,7 +191,7 @@ proc report_clock_tree {stage} {
 # Case analysis changes which conditional arcs the cells time, and the full adders' arcs read up to 25 ps
 # faster with scan_en held than with it free.
 proc repair_hold_in_modes {margin} {
-    hold_buffer_free 1
+    hold_buffers_free 1
     foreach value {0 1} {
         set_case_analysis $value [get_ports scan_en]
         set_case_analysis $value [get_ports scan_mode]
@@ -196,30 +199,25 @@ proc repair_hold_in_modes {margin} {
     }
     set_case_analysis 0 [get_ports scan_mode]
     unset_case_analysis [get_ports scan_en]
-    hold_buffer_free 0
+    hold_buffers_free 0
 }
 
-# Setup, then hold. Where a configuration names a hold buffer, hold repair takes it (the repair pads with the
-# buffer of most delay per area), and no other repair may.
+# Setup and hold in one call, where the hold buffers that a configuration names are free. Repaired apart,
+# setup repair sized 10,900 cells up and left the registers 3 mW over release 1.2's (run 040).
 proc repair_setup_and_hold {setup_margin hold_margin} {
-    if {$::hold_buffer eq ""} {
-        repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
-        return
-    }
-    repair_timing -setup -setup_margin $setup_margin
-    hold_buffer_free 1
-    repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin
-    hold_buffer_free 0
+    hold_buffers_free 1
+    repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+    hold_buffers_free 0
 }
 
-proc hold_buffer_free {free} {
-    if {$::hold_buffer eq ""} {
+proc hold_buffers_free {free} {
+    if {$::hold_buffers eq ""} {
         return
     }
     if {$free} {
-        unset_dont_use $::hold_buffer
+        unset_dont_use $::hold_buffers
     } else {
-        set_dont_use $::hold_buffer
+        set_dont_use $::hold_buffers
     }
 }
 
