@@ -54,7 +54,7 @@ for patch_file in "$here"/faults/*.patch; do
   fi
   bench "$work/rtl" "$work"
   status=$?
-  grep '^FAIL ' "$work/sim.log" 2>/dev/null
+  grep '^FAIL ' "$work/sim.log" 2>/dev/null | sed 's/^/    /'
   if [ "$status" -eq 1 ] && grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$work/sim.log"; then
     echo "PASS fault $name detected"
     passed=$((passed + 1))
