@@ -148,19 +148,23 @@ $(FLOW_DIR)/route.odb: $(STAMP_DIR)/route.sum
 	done
 	checks/no_2048x39.sh $(FLOW_DIR)/final.def
 	$(SPARE_COUNT) $(FLOW_DIR)/final.def
+# A design whose settings set routed_eco takes its routed block through the ECO stage below.
+ROUTED_ECO := $(shell grep -qs '^set routed_eco 1' flow/$(CONFIG).tcl && echo yes)
 ifeq ($(BASE_BUILD),)
 route: $(FLOW_DIR)/route.odb
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def: $(FLOW_DIR)/route.odb ;
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def: $(if $(ROUTED_ECO),$(FLOW_DIR)/eco.odb,$(FLOW_DIR)/route.odb) ;
 endif
 
 # ECO
-# Only for a routed database with a few violations left: make eco, then the GDS and views take its result.
+# For a routed database with a few violations left: make eco, then the GDS and views take its result.
 $(eval $(call content_stamp,eco,$(FLOW_DIR)/route.odb flow/eco.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS) $(LAYOUT_HOOKS),))
 $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco.sum
 	$(call run_layout,flow/eco.tcl,$(FLOW_DIR)/eco.log)
 	for mode in func shift; do \
 		TIMING_MODE=$$mode $(call run_layout,flow/timing.tcl,$(FLOW_DIR)/timing_$$mode.log); \
 	done
+	checks/no_2048x39.sh $(FLOW_DIR)/final.def
+	$(SPARE_COUNT) $(FLOW_DIR)/final.def
 eco: $(FLOW_DIR)/eco.odb
 
 # METAL-ONLY ECO
@@ -169,7 +173,7 @@ eco: $(FLOW_DIR)/eco.odb
 BASE_FLOW := $(BASE_BUILD)/flow
 ECO_LOGIC := eco/read_clear.logic
 ECO_PATCH := eco/read_clear.eco
-ROUTED := $(if $(BASE_BUILD),$(FLOW_DIR)/metal_eco.odb,$(FLOW_DIR)/route.odb)
+ROUTED := $(if $(BASE_BUILD),$(FLOW_DIR)/metal_eco.odb,$(if $(ROUTED_ECO),$(FLOW_DIR)/eco.odb,$(FLOW_DIR)/route.odb))
 .PHONY: base eco-cones test-eco-cones eco-map check-eco-map test-check-eco-map metal-eco
 
 ifneq ($(BASE_BUILD),)
@@ -363,7 +367,7 @@ test-check-slvt: $(HANDOFF_DIR)/fdc.lef
 # SPARE CELLS
 .PHONY: check-spares test-check-spares spare-distance test-spare-distance picture-spares
 ifeq ($(BASE_BUILD),)
-check-spares: $(FLOW_DIR)/route.odb
+check-spares: $(ROUTED)
 	for stage in place cts final; do $(SPARE_COUNT) $(FLOW_DIR)/$$stage.def || exit 1; done
 else
 # After the metal-only change exactly the spares that the patch uses are wired in.

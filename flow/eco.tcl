@@ -10,6 +10,21 @@ foreach corner $corners {
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
+
+# PORT HOLD
+# Sign-off times one corner a session and puts each input's reference pin at that corner's mean clock arrival.
+# At the sample and scan inputs of release 1.4 it read hold up to 22 ps worse than this session of two corners
+# (run 041), so the inputs' earliest arrival is taken that much earlier here.
+if {$eco_port_hold_margin > 0} {
+    set early [expr {-$eco_port_hold_margin}]
+    set clk_inputs {in_valid in_channel[*] in_sample[*]}
+    for {set chain 0} {$chain < 15} {incr chain} {
+        lappend clk_inputs "scan_in\[$chain\]"
+    }
+    set_input_delay {*}[at_mean_arrival clk] -min $early [get_ports $clk_inputs]
+    set_input_delay {*}[at_mean_arrival pclk] -min $early [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] \
+        apb_pwdata[*] apb_pstrb[*] apb_pprot[*] scan_in[15]}]
+}
 report_timing_summary eco_before
 
 # CELLS BEFORE

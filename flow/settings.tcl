@@ -93,6 +93,8 @@ set route_time_limit 3600             ;# s of detailed routing
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set eco_hold_margin 5                 ;# ps on extracted wires; a wider one pads thousands of ends that meet
 set eco_top_layer M4                  ;# a metal-only change is routed on M1 to M4, below the tree and the grid
+set routed_eco 0                      ;# 1: the routed block goes through the ECO stage before the GDS
+set eco_port_hold_margin 0            ;# ps more of hold that the ECO takes at every input port
 
 # CONFIGURATION
 # A derivative's own settings, where it has a file, follow the release's.
