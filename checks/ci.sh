@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs every CI step, goes on after a failure, and ends with one summary line. The four designs build side by
+# Runs every CI step, goes on after a failure, and ends with one summary line. The five designs build side by
 # side after the shared steps, each at a pinned thread count, and a few steps that compare designs come last.
 set -u
 cd "$(dirname "$0")/.."
@@ -62,6 +62,9 @@ p8() {
 grade_1600() {
     make CONFIG=fdc_1600 THREADS="$threads" "$@"
 }
+low_power() {
+    make CONFIG=fdc_lp THREADS="$threads" "$@"
+}
 
 # UNIT BENCHES
 unit_steps() {
@@ -73,6 +76,8 @@ unit_steps() {
     step unit_csr_changed env RTL_DIR="$PWD/build/changed/rtl" bash build/changed/tests/unit/csr/run.sh
     step p8_unit_mutants env MUTANT_PARTITIONS=8 bash tests/mutants/run.sh
     step p8_planted_faults env MUTANT_PARTITIONS=8 bash tests/mutants/run.sh tests/mutants/p8/*.patch
+    step unit_macro_gates bash tests/unit/macro_gates/run.sh
+    signoff_function fdc_lp
 }
 
 # SIGN-OFF ON THE SOURCES OF THE 1.4 GHZ DESIGNS AT P = 6
@@ -174,6 +179,17 @@ grade_steps() {
     signoff_function fdc_1600
 }
 
+# RELEASE 1.4 AT P = 6
+# Release 1.2's function on its footprint with its idle macros clock-gated, laid out anew and rebuilt to the
+# bytes of its release. Its sign-off function run goes with the unit benches, the shortest group.
+low_power_steps() {
+    step lp_flow_route low_power final views
+    step lp_checksums low_power check-checksums
+    step test_lp_checksums low_power test-check-checksums
+    layout_checks lp low_power
+    step lp_gate_checks low_power gate-checks
+}
+
 # BENCH SWEEP AND P = 8 FUNCTION
 # The block bench of the ECO'd release and of P = 8 at every pclk setting. CI takes the fastest, the release's
 # and the slowest core period, since the eight of make bench-sweep take ten minutes or more a design. P = 8's
@@ -192,6 +208,7 @@ in_background function function_steps
 in_background release release_steps
 in_background derivative derivative_steps
 in_background grade grade_steps
+in_background low_power low_power_steps
 in_background sweep sweep_steps
 wait
 
@@ -203,8 +220,9 @@ step g1600_grid_drop grade_1600 grid-drop
 step g1600_check_footprint grade_1600 check-footprint
 step g1600_test_check_footprint grade_1600 test-check-footprint
 step test_check_models eco test-check-models
+step lp_check_footprint low_power check-footprint
 
-for group in shared units function release derivative grade sweep across; do
+for group in shared units function release derivative grade low_power sweep across; do
     cat "$log_dir/results_$group.txt" 2>/dev/null || echo "FAIL  group_$group left no results"
 done > "$log_dir/results.txt"
 cat "$log_dir/results.txt"
