@@ -51,8 +51,18 @@ Run  Stage reached    WNS SS     TNS       Hold FF       Overflow  DRC  Area um2
 036  1600 sign-off    +33.1 ps   0         +4.5 ps       0         0    46,372     9973fd2
 037  CI, with sweep
 038  sign-off, power  +55.8 ps   0         +3.8 ps       0         0    46,017     fb4fa23
+039  power counts                                                                   f49d6d7
+040  1.4 route        +34.4 ps   0         +7.7 ps       9         0    45,881     ad8011c
+041  1.4 sign-off     +45.4 ps   0         -7.1 ps                 0    45,881     ad8011c
+042  1.4 clean        +45.4 ps   0         +11.4 ps      9         0    45,897     089dfa2
 ===  ===============  =========  ========  ============  ========  ===  =========  ===========
 
+Runs 039 to 042 are release 1.4, the P = 6 block with its idle macros
+clock-gated: the enabled cycles of every macro port and the register power
+in release 1.2's window (039, no layout figures), the gated macros on the
+clock tree and the first routes (040, the second route shown), the first
+sign-off, whose hold missed at the inputs (041), and the sign-off from a
+clean checkout with the inputs padded in the ECO stage (042).
 Run 038 takes power and static drop in operation, over four whole frames of
 streaming, and signs every design off again on its unchanged layout (release
 1.2 at P = 6 shown).

@@ -56,6 +56,25 @@ fdc_base,setup_slack_ns,0.055786
 fdc_base,synth_cells,77165
 fdc_base,timed_endpoints,66938
 fdc_base,wire_length_um,614814
+fdc_lp,bench_latency_cycles,640
+fdc_lp,bench_output_high_water,78
+fdc_lp,bench_power_window_end_ns,99112.7
+fdc_lp,bench_power_window_start_ns,96188.2
+fdc_lp,bench_throughput_samples_per_cycle,1
+fdc_lp,bench_window_high_water,121
+fdc_lp,cell_area_um2,13740.6
+fdc_lp,core_area_um2,69873.3
+fdc_lp,die_area_um2,73348.9
+fdc_lp,excepted_endpoints,304
+fdc_lp,exceptions,12
+fdc_lp,hold_slack_ns,0.011378
+fdc_lp,max_delays_ns,10.714
+fdc_lp,period_ns,0.714
+fdc_lp,power_mw,222.371
+fdc_lp,setup_slack_ns,0.045401
+fdc_lp,synth_cells,77208
+fdc_lp,timed_endpoints,66978
+fdc_lp,wire_length_um,621593
 fdc_p8,bench_latency_cycles,640
 fdc_p8,bench_output_high_water,78
 fdc_p8,bench_power_window_end_ns,106875
