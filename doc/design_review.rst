@@ -231,8 +231,8 @@ Review of the release 1.4 plan
 The plan for release 1.4, which lowers the P = 6 block's power in
 operation, was read against the configurations' power window, the workload
 case, the tree stage, the synthesis script and the checksum files before any
-run. Run 038 answers P1 and P5; P2 to P4 belong to the release 1.4 layout,
-which is not started.
+run. Run 038 answers P1 and P5, and runs 039 to 042 answer P2 to P4 and the
+rest of P1 with the release 1.4 layout.
 
 .. list-table::
    :header-rows: 1
@@ -247,22 +247,22 @@ which is not started.
      - The P = 6 configurations take power over the whole workload run, about 94% of it power-up and kernel loading with the datapath stopped and every macro clocked. Gated macros would lose nearly all of their clock power in that phase, so a whole-run figure would meet a 10% goal whatever the gates do in traffic, a gate stuck open in traffic would pass, and the drop would be judged at that low power. P = 8's window from block P holds about one frame.
      - High
      - The workload streams four whole frames after every lane reaches the output, the bench prints the window's start and end, every configuration takes power and drop over it, and the released designs are read again on their unchanged layouts. A report by group gives the baseline.
-     - Run 038: every design signed off again with the window; in operation release 1.2 at P = 6 draws 262.5 mW against 230.7 mW over the whole run, the grade 303.6 mW against 264.9 mW, P = 8 300.9 mW against 270.1 mW, each under 3% of drop on both rails. ``make power-groups`` on release 1.2 and the grade, with every macro instance; the unused kernel set shows no switching power. The goal in the locked limits and the zero clock activity of the shadow set belong to release 1.4 and are open
+     - Run 038: every design signed off again with the window; in operation release 1.2 at P = 6 draws 262.5 mW against 230.7 mW over the whole run, the grade 303.6 mW against 264.9 mW, P = 8 300.9 mW against 270.1 mW, each under 3% of drop on both rails. ``make power-groups`` on release 1.2 and the grade, with every macro instance; the unused kernel set shows no switching power. In release 1.4 the goal of at most 236.2 mW stands in the locked limits of ``fdc_lp``, sign-off reads 222.4 mW, and the six macros of the unused kernel set take no clock-pin power in the window, 0.0000 mW of internal power each against 3.77 mW (``make power-groups``, runs 040 and 042)
    * - P2
      - The tree stage takes every macro clock pin off its net and hangs it behind a buffer on the ungated tree, so a gate in the wrapper would drive nothing.
      - High
      - The stage hangs and raises the gate's clock pin where a gate drives a macro pin; designs without gates come out unchanged.
-     - Not started (release 1.4 layout)
+     - Run 040: the tree stage's log names the 20 gated macro pins and the net that each gate hangs on (``cts: 20 gated macro pins hung on the register tree``); in the routed DEF of run 042 each of the 20 gated macro clock pins is driven by its own gate and each register file pin by its buffer (read with OpenROAD), and sign-off's equivalence of the routed netlist passes (run 042). The base, P = 8 and the grade rebuilt through every stage to their checksum files with the changed stage, and CI checks all five
    * - P3
      - A small clock gate driving a 25 fF macro pin gives about 134 ps and a 268 ps slew at SS, against a 50 ps slew target and 9.9 ps of skew margin in release 1.2.
      - High
      - The gate is sized for the pin, or sits ahead of the buffer and is hung a level higher; the FFT delay lines stay ungated.
-     - Not started (release 1.4 layout)
+     - Run 040: an ICGx1 ahead of the buffer, hung a level higher, gave 404.1 ps of insertion, 86.2 ps of skew and 215.9 ps of slew at a gate at the tree stage, and was dropped. The gate resized to ICGx8DC in the buffer's place gave 384.1 and 47.8 ps at the tree stage on placement estimates (release 1.2: 374.3 and 49.3 ps) and 343.4 and 52.8 ps routed (328.3 and 50.1 ps), with at most 44.1 ps of slew at a macro pin. The gating checks pass in both modes at SS and FF after placement, the tree and the route (``make gate-checks``, worst setup +80.1 ps at SS routed). Hold cells ending on macro inputs are counted by class (``make hold-classes``): 180 in release 1.2 and 553 in release 1.4 (178 of them at the ungated FFT delay lines), of 8,086 and 7,914 hold cells in all
    * - P4
      - Only the lane-count define reaches synthesis and its stamp, so another define would give an ungated netlist against gated RTL.
      - Medium
      - The design description's defines reach synthesis and its stamp.
-     - Not started (release 1.4 layout)
+     - Commit 1c2eb45: synthesis and the equivalence hints take every define, and the synthesis stamp holds them. Release 1.4's netlist holds a gate on each of the 20 gated macro clock pins (174 clock gates against 154); the four earlier designs' netlists are byte-identical to their checksum files
    * - P5
      - Release 1.3 has no checksum file and CI checks none for it, while the tree stage, the synthesis script and the shared wrappers are to change.
      - Medium

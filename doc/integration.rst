@@ -223,6 +223,7 @@ Design                      In operation     Standby          Worst drop,
 Release 1.2, P = 6          262.5 mW         229.7 mW         2.38% and 2.61%
 Release 1.2, P = 8          300.9 mW         261.4 mW         2.65% and 2.97%
 Release 1.3, 1.6 GHz grade  303.6 mW         263.4 mW         2.64% and 2.48%
+Release 1.4, P = 6          222.4 mW         153.0 mW         2.28% and 2.50%
 ==========================  ===============  ===============  ===============
 
 Until run 038 these notes gave 230.7 mW for release 1.2 and 264.9 mW for
@@ -336,6 +337,27 @@ is sign-off's in operation (section Power); the plan's estimate of 265 to
 M8 lies inside the block and carries no pins. The layout of the 1.6 GHz grade
 is new, so its clock insertion delay is not release 1.2's, and the chip
 balances ``clk`` to the grade that it carries.
+
+Release 1.4
+-----------
+
+Release 1.4 is the P = 6 block at 1.4 GHz with its idle macros clock-gated,
+built by ``make CONFIG=fdc_lp`` into ``build/lp/`` and handed off from
+``build/lp/handoff/`` with the same file names and views as release 1.2. Its
+function, ports, registers, cycle behaviour, resets, start-up, clock, port
+budgets, outline, signal pins, M9 straps and bump feed points are release
+1.2's at P = 6, so a chip drawn for release 1.2 takes it in its place. These
+differ:
+
+* Power in operation is 222.4 mW against 262.5 mW, and standby 153.0 mW
+  against 229.7 mW (section Power).
+* Each of the 20 single-port macros is clocked through a clock gate of its
+  own (``u_gate`` in its memory wrapper), open in exactly the cycles in
+  which the macro reads or writes, and in every cycle of reset and of scan
+  shift. The four register files stay on the free clock.
+* The layout is new, so the clock insertion delay (343.4 ps at SS), the scan
+  chains' order and the hold padding are not release 1.2's. The chip
+  balances ``clk`` to the block it carries.
 
 Not run
 -------

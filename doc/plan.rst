@@ -1163,3 +1163,121 @@ The design description reads release 1.2's patched copy in
 the ``func`` mode, and the constraints take the core period from it. The
 build exports the same value and stops when the design description's clock
 disagrees.
+
+Release 1.4: power recovery at P = 6
+------------------------------------
+
+Release 1.4 is the P = 6 block at 1.4 GHz with at most 0.9 times release
+1.2's power in streaming operation, 236.2 mW against 262.5 mW. Function,
+clock, ports, latency, outline, signal pins, supply straps and every other
+target are release 1.2's. The layout is new and goes through the normal flow
+with spare cells.
+
+Where the power goes
+^^^^^^^^^^^^^^^^^^^^
+
+Every macro clock pin takes 1.345 pJ on each edge of its clock, whatever the
+enable, which is 3.77 mW at 1.4 GHz and 105.5 mW for the 28 pins. Counted
+over the power window (run 039), the workload keeps the macros enabled as
+follows:
+
+==============================  =====  ===========  =======  ==================
+Macros                          Pins   Enabled      Idle     Clock-pin power
+==============================  =====  ===========  =======  ==================
+Kernel set in use, 6 x 256x128  6      every cycle  0%       22.6 mW
+Kernel set not in use, 6        6      none         100%     22.6 mW
+Past spectra, 4 x 256x256       4      1 in 2       50%      15.1 mW
+Output buffer, 2 x 256x64       2      3 in 8       62.5%    7.5 mW
+Input window, 2 x 256x64        2      5 in 8       37.5%    7.5 mW
+Split and merge reorders        4      every cycle  0%       15.1 mW
+FFT delay lines                 4      every cycle  0%       15.1 mW
+==============================  =====  ===========  =======  ==================
+
+Gating the 20 single-port macros by their enables takes 37.7 mW. The
+registers (37.6 mW) change in nearly every cycle where they draw power, and
+the leakage of the standard cells is 0.17 mW at TT, so neither is a lever.
+
+Macro clock gates
+^^^^^^^^^^^^^^^^^
+
+Each single-port memory wrapper (``fdc_sram_256x128``, ``fdc_sram_256x256``,
+``fdc_sram_256x64``) holds a clock gate ``u_gate``, an instance of the
+clock-gate wrapper, between ``clk`` and the macro's clock pin. Its enable is
+the macro's own enable (``ce_in``), so the macro sees a clock edge in exactly
+the cycles in which it reads or writes. The wrapper forces the enable while
+the core reset is asserted, and the gate's test enable is ``scan_en``, so
+the macro is clocked in every cycle of reset and of scan shift, as every
+register behind a gate is. A macro's read data and contents then follow the
+same sequence as without the gate, since the model changes neither in a
+cycle without enable.
+
+=======================  ===========================================  =======
+Macro                    Enable                                       Gates
+=======================  ===========================================  =======
+Kernel sets A and B      clear sweep, datapath read of the set,       12
+                         loader read and write-back
+Past spectra banks       sweep, read of the bank, write-back          4
+Input window             write of a sample group, transform read      2
+Output buffer            write of a result, output read               2
+=======================  ===========================================  =======
+
+The register files stay on the free clock: the split and merge reorders and
+the FFT delay lines read and write in every cycle of streaming.
+
+The gates are selected by the define ``FDC_MACRO_GATES``, which the design
+description ``design_lp.json`` sets, as ``FDC_PARTITIONS`` selects the lane
+count. Synthesis, the simulator, equivalence and sign-off all take the
+design description's defines. Without the define every RTL file
+preprocesses to the text of release 1.2, and the netlists of the other
+designs are unchanged.
+
+Clock tree
+^^^^^^^^^^
+
+The tree stage takes every macro clock pin off the tree before the tree is
+built and hangs it back on the register tree afterwards, beside the pin and
+fed from the nearest leaf's feed, one level up if the macro comes out late
+against the registers' median. In release 1.2 a BUFx16f drives each pin. A
+gated macro's gate takes the buffer's place: its clock pin is what the stage
+hangs and raises, and it drives the macro pin. An ICGx1 would drive the
+25 fF pin in 134 ps with a 268 ps slew at SS, so the stage resizes the gate to
+ICGx8DC, which drives it in about 33 ps with a 45 ps slew, as the buffer does.
+The flow's other steps never take that cell.
+
+Insertion and skew over every register and macro clock pin must stay within
+380 and 60 ps at SS, as in release 1.2 (328.3 and 50.1 ps routed). The gate's
+enable meets the clock-gating setup check against the gate's clock, which is
+the macro's clock less the gate's delay. The kernel and spectra enables come
+from the lanes' datapath and pending-set registers and the stage tag, so the
+gating checks are read at placement, after the tree and after routing.
+
+Hold padding
+^^^^^^^^^^^^
+
+Hold repair may take the kit's hold buffers (HB1xp67 to HB4xp67), which the
+flow otherwise bars. HB4xp67 delays 56 ps at SS for 0.31 fJ an edge at TT,
+HB1xp67 22 ps for 0.23 fJ, and BUFx2, release 1.2's padding, 25 ps for
+0.53 fJ. Release 1.2 carries 8,086 hold cells, of which 180 end on macro
+inputs and 5,800 on scan inputs. Release 1.4 carries 7,914, of which 553 end
+on macro inputs (run 042). The padding is counted by class with
+``make hold-classes``.
+
+Names
+^^^^^
+
+==================  ===================================
+Item                Name
+==================  ===================================
+Configuration       ``signoff/fdc_lp.toml``
+Locked limits       ``signoff/fdc_lp.limits.toml``
+Design description  ``design_lp.json``
+Build folder        ``build/lp``
+Layout settings     ``flow/fdc_lp.tcl``
+Top module          ``fdc``
+==================  ===================================
+
+The design description reads release 1.2's patched copy in
+``build/changed`` and sets ``FDC_MACRO_GATES``. The limits hold the power
+window and the goal of at most 236.2 mW, and the configuration sets no
+window of its own. The outline and pins come from ``flow/footprint_p6.tcl``
+and the feed points from ``signoff/fdc_bumps.toml``, as for the grade.
