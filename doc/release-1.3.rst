@@ -37,13 +37,50 @@ every sink, SLVT 13.2%, static drop 2.57% (VDD) and 2.40% (VSS), 264.9 mW,
 no router marker and no DRC marker. With the new bench, coverage reads
 99.0% of lines and 98.2% of branches and the mutant runs catch 93.3% of all
 mutants and 90% of the control ones, as release 1.2 does at 714 ps. The
-README's targets table has every figure with its run.
+targets table below has every figure with its run.
 
 The sign-off of run 033 stayed open on two runs of the testbench whose
 expectations were tied to the 714 ps period. The bench now counts core
 cycles and ``pclk`` edges for every wait and expectation, makes each
 scenario that depends on timing happen at any period and ratio, and fails
 with the reason where one did not happen (run 035).
+
+Targets
+-------
+
+==================================  ==================  ==============================  ===  =======
+Target                              Specification       Measured                        Run  Commit
+==================================  ==================  ==============================  ===  =======
+Throughput                          1 sample per cycle  1.0, 100 MS/s a channel         033  1b34913
+Latency, RTL and routed netlist     at most 640 cycles  640 cycles, 400 ns              033  1b34913
+Setup at SS, 625 ps, 5% OCV         slack >= 0          +33.1 ps                        033  1b34913
+Hold at SS, TT and FF, both modes   slack >= 0          +4.5 ps (FF)                    033  1b34913
+Clock insertion delay at SS         at most 380 ps      334.5 ps                        031  773555e
+Clock skew at SS                    at most 60 ps       48.1 ps                         031  773555e
+Port registers from the mean clock  at most 31.25 ps    22.5 ps                         033  1b34913
+SLVT share                          at most 35%         13.2%                           031  773555e
+Static IR drop per rail, operation  at most 3%          2.64% (VDD), 2.48% (VSS)        038  fb4fa23
+Power in operation                  no limit            303.6 mW                        038  fb4fa23
+Die area, release 1.2's outline     at most 73,350 um2  73,349 um2                      033  1b34913
+Footprint against release 1.2       equal               168 pins, 84 straps, 416 feeds  031  773555e
+Placed cells                        about 84,000        92,760                          033  1b34913
+Spare cells                         1 to 2% of cells    1,384 (1.5%)                    031  773555e
+Nearest spare, INV BUF NAND2 NOR2   about 15 um         12.9 um, 95% within 10.3 um     031  773555e
+SRAM macros, no 2048x39             24 at P = 6         24, none                        033  1b34913
+Window and output high-water        at most 128         121 and 78                      033  1b34913
+Router markers and DRC              none                0 and 0                         033  1b34913
+Models against flat timing          2% or 5 ps          within 3.2 ps                   032  f19e442
+Bench across clock settings         every run passes    480 of 480 at P = 6 and P = 8   038  6e1db50
+Coverage, lines and branches        90%                 99.0% and 98.2%                 038  fb4fa23
+Mutants caught, all and control     85% and 70%         93.3% and 90%                   038  fb4fa23
+Sign-off                            SIGNOFF PASS        SIGNOFF PASS                    038  fb4fa23
+Release sign-off                    SIGNOFF PASS        SIGNOFF PASS                    038  fb4fa23
+==================================  ==================  ==============================  ===  =======
+
+Insertion and skew are the project's own measure over every clock sink;
+sign-off reads 319.5 ps and 48.8 ps. The power of the grade was estimated
+at 265 to 275 mW from release 1.2's whole-run figure; in operation the two
+read 303.6 mW and 262.5 mW (run 038).
 
 What changed
 ------------
