@@ -148,6 +148,7 @@ $(FLOW_DIR)/route.odb: $(STAMP_DIR)/route.sum
 	done
 	checks/no_2048x39.sh $(FLOW_DIR)/final.def
 	$(SPARE_COUNT) $(FLOW_DIR)/final.def
+
 # A design whose settings set routed_eco takes its routed block through the ECO stage below.
 ROUTED_ECO := $(shell grep -qs '^set routed_eco 1' flow/$(CONFIG).tcl && echo yes)
 ifeq ($(BASE_BUILD),)
@@ -588,6 +589,17 @@ gate-checks: $(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(GATE_STAGES)))
 	@cat $(foreach stage,$(GATE_STAGES),$(foreach mode,func shift,$(foreach corner,SS FF,\
 		$(REPORT_DIR)/gate_checks_$(stage)_$(mode)_$(corner).rpt)))
 
+# Release 1.2's routed block, whose macros have no gates, must fail the check.
+GATE_CHECK_UNGATED ?= fdc
+.PHONY: test-gate-checks
+test-gate-checks:
+	@mkdir -p $(BUILD)/tmp/gate_checks
+	! GATE_STAGE=final TIMING_MODE=func GATE_CORNER=SS GATE_REPORT=$(BUILD)/tmp/gate_checks/ungated.rpt \
+		FLOW_DIR=$(shell python3 flow/config_value.py signoff/$(GATE_CHECK_UNGATED).toml build)/flow \
+		$(call run_layout,flow/gate_checks.tcl,$(BUILD)/tmp/gate_checks/ungated.log)
+	@grep "gate checks: FAIL, no clock gate drives a macro clock pin" $(BUILD)/tmp/gate_checks/ungated.log
+	@echo "gate-checks failed on the block without macro gates, as it should"
+
 # HOLD PADDING BY CLASS
 # Setup ends at SS by class of path, with the hold cells on each worst path, after the tree and after routing
 .PHONY: hold-padding
@@ -665,6 +677,26 @@ enable-counts: $(RTL_FILES) $(BENCH_FILES) $(KIT_DIR)/manifest.sum
 		--plusargs '$(BENCH_SEED) +period_ns=$(shell python3 -c 'print($(FDC_CLK_PERIOD_PS) / 1000)')' \
 		--liberty $(addprefix $(KIT_DIR)/lib/,$(addsuffix .lib,$(MACROS))) \
 		$(if $(ENABLE_COUNT_POWER),--instances $(ENABLE_COUNT_POWER))
+
+# A missing bench must fail the count, and the register report must fail on activity without its clock and on
+# an instance report without its header.
+POWER_COUNTS_TEST := $(BUILD)/tmp/power_counts
+.PHONY: test-power-counts
+test-power-counts:
+	@rm -rf $(POWER_COUNTS_TEST) && mkdir -p $(POWER_COUNTS_TEST)
+	! python3 checks/enable_counts.py $(POWER_COUNTS_TEST)/missing/bench --out $(POWER_COUNTS_TEST)/missing \
+		> $(POWER_COUNTS_TEST)/missing.log
+	grep -H 'enable-counts: FAIL no bench' $(POWER_COUNTS_TEST)/missing.log
+	printf 'set "::so::activity(u_x.CLK)" {2.8e+09 0.5}\n' > $(POWER_COUNTS_TEST)/no_clock.tcl
+	! python3 checks/register_power.py tests/power_groups/instances.tsv $(POWER_COUNTS_TEST)/no_clock.tcl \
+		--out $(POWER_COUNTS_TEST)/no_clock.rpt > $(POWER_COUNTS_TEST)/no_clock.log
+	grep -H 'register-power: FAIL no activity on clk' $(POWER_COUNTS_TEST)/no_clock.log
+	printf 'set "::so::activity(clk)" {2.8e+09 0.5}\n' > $(POWER_COUNTS_TEST)/clock.tcl
+	sed 1d tests/power_groups/instances.tsv > $(POWER_COUNTS_TEST)/no_header.tsv
+	! python3 checks/register_power.py $(POWER_COUNTS_TEST)/no_header.tsv $(POWER_COUNTS_TEST)/clock.tcl \
+		--out $(POWER_COUNTS_TEST)/no_header.rpt > $(POWER_COUNTS_TEST)/no_header.log
+	grep -H 'register-power: FAIL unexpected header' $(POWER_COUNTS_TEST)/no_header.log
+	@echo "test-power-counts: the counts and the register report failed on every broken input, as they should"
 
 # PICTURES
 picture: $(FLOW_DIR)/place.odb

@@ -48,6 +48,7 @@ step cases_current cases_current
 step changed_sources make changed
 step signoff_lock signoff lock
 step test_power_groups make test-power-groups
+step test_power_counts make test-power-counts
 
 # DESIGNS
 base() {
@@ -221,6 +222,7 @@ step g1600_check_footprint grade_1600 check-footprint
 step g1600_test_check_footprint grade_1600 test-check-footprint
 step test_check_models eco test-check-models
 step lp_check_footprint low_power check-footprint
+step lp_test_gate_checks low_power test-gate-checks
 
 for group in shared units function release derivative grade low_power sweep across; do
     cat "$log_dir/results_$group.txt" 2>/dev/null || echo "FAIL  group_$group left no results"
