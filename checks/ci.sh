@@ -177,6 +177,11 @@ grade_steps() {
     step test_g1600_checksums grade_1600 test-check-checksums
     layout_checks g1600 grade_1600
     step g1600_hold_padding grade_1600 hold-padding
+}
+
+# The grade's sign-off function run needs only the sources. With five designs, after its layout checks it made
+# the grade's group the longest (29 minutes in all), so it runs as a group of its own from the start.
+grade_function_steps() {
     signoff_function fdc_1600
 }
 
@@ -209,6 +214,7 @@ in_background function function_steps
 in_background release release_steps
 in_background derivative derivative_steps
 in_background grade grade_steps
+in_background grade_function grade_function_steps
 in_background low_power low_power_steps
 in_background sweep sweep_steps
 wait
@@ -224,7 +230,7 @@ step test_check_models eco test-check-models
 step lp_check_footprint low_power check-footprint
 step lp_test_gate_checks low_power test-gate-checks
 
-for group in shared units function release derivative grade low_power sweep across; do
+for group in shared units function release derivative grade grade_function low_power sweep across; do
     cat "$log_dir/results_$group.txt" 2>/dev/null || echo "FAIL  group_$group left no results"
 done > "$log_dir/results.txt"
 cat "$log_dir/results.txt"
