@@ -64,13 +64,15 @@ SETTINGS := flow/settings.tcl $(wildcard flow/$(CONFIG).tcl)
 all: final views check-clock-tree check-slvt
 
 # CONTENT STAMPS
-# A stage runs again when the digest of its inputs or the core period changes, whatever their dates.
+# A stage runs again when the digest of its inputs or the core period changes, whatever their dates. Two calls of
+# make may read one design's stamps at once (CI checks a base while it builds the ECO on it), so each call writes
+# a file of its own until the move.
 # $(call content_stamp,NAME,FILES,SETTINGS)
 define content_stamp
 $(STAMP_DIR)/$(1).sum: FORCE $(2)
 	@mkdir -p $$(@D)
-	@{ echo '$(3)'; echo 'period $(FDC_CLK_PERIOD_PS)'; sha256sum $(2); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$.new; { echo '$(3)'; echo 'period $(FDC_CLK_PERIOD_PS)'; sha256sum $(2); } > $$$$new && \
+		if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # KIT

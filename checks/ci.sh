@@ -78,16 +78,11 @@ unit_steps() {
     step p8_unit_mutants env MUTANT_PARTITIONS=8 bash tests/mutants/run.sh
     step p8_planted_faults env MUTANT_PARTITIONS=8 bash tests/mutants/run.sh tests/mutants/p8/*.patch
     step unit_macro_gates bash tests/unit/macro_gates/run.sh
-    signoff_function fdc_lp
 }
 
-# SIGN-OFF ON THE SOURCES OF THE 1.4 GHZ DESIGNS AT P = 6
-function_steps() {
-    signoff_function fdc_base
-    signoff_function fdc
-}
-
-# Sign-off's function groups of one design, which take ten minutes or more each and so are spread over the groups
+# SIGN-OFF ON THE SOURCES
+# Sign-off's function groups of one design, which take ten to eighteen minutes, most of it in the mutant runs.
+# They need only the sources, so each runs as a group of its own from the start.
 signoff_function() {
     step "signoff_function_$1" signoff run "signoff/$1.toml" --only lock,design,bench,coverage,mutants \
         -j 2 --out "build/ci/signoff_function_$1"
@@ -100,6 +95,17 @@ release_steps() {
     step base_flow_route base final views
     step base_checksums base check-checksums
     step test_base_checksums base test-check-checksums
+    touch build/ci/base.built
+    eco_steps
+}
+
+# The base's own checks run beside the ECO once the base is built; a base that failed to build fails them.
+base_check_steps() {
+    local waited=0
+    while [ ! -f build/ci/base.built ] && [ "$waited" -lt 3600 ]; do
+        sleep 10
+        waited=$((waited + 10))
+    done
     step base_early base early
     step base_route_gate base route-gate
     step base_test_route_gate base test-route-gate
@@ -129,8 +135,10 @@ release_steps() {
     step base_test_four_state base test-four-state
     step base_equivalence base equivalence
     step base_test_equivalence base test-equivalence
+}
 
-    # METAL-ONLY ECO
+# METAL-ONLY ECO
+eco_steps() {
     step eco_cones eco eco-cones
     step test_eco_cones eco test-eco-cones
     step check_eco_map eco check-eco-map
@@ -179,15 +187,9 @@ grade_steps() {
     step g1600_hold_padding grade_1600 hold-padding
 }
 
-# The grade's sign-off function run needs only the sources. With five designs, after its layout checks it made
-# the grade's group the longest (29 minutes in all), so it runs as a group of its own from the start.
-grade_function_steps() {
-    signoff_function fdc_1600
-}
-
 # RELEASE 1.4 AT P = 6
 # Release 1.2's function on its footprint with its idle macros clock-gated, laid out anew and rebuilt to the
-# bytes of its release. Its sign-off function run goes with the unit benches, the shortest group.
+# bytes of its release.
 low_power_steps() {
     step lp_flow_route low_power final views
     step lp_checksums low_power check-checksums
@@ -196,25 +198,25 @@ low_power_steps() {
     step lp_gate_checks low_power gate-checks
 }
 
-# BENCH SWEEP AND P = 8 FUNCTION
+# BENCH SWEEP
 # The block bench of the ECO'd release and of P = 8 at every pclk setting. CI takes the fastest, the release's
-# and the slowest core period, since the eight of make bench-sweep take ten minutes or more a design. P = 8's
-# sign-off function run needs only the sources, so it runs here rather than after its layout, where it made
-# the derivative's group the longest.
+# and the slowest core period, since the eight of make bench-sweep take ten minutes or more a design.
 ci_sweep_periods="0.600 0.714 0.770"
 sweep_steps() {
-    signoff_function fdc_p8
     step eco_bench_sweep eco bench-sweep BENCH_SWEEP_PERIODS="$ci_sweep_periods"
     step p8_bench_sweep p8 bench-sweep BENCH_SWEEP_PERIODS="$ci_sweep_periods"
     step eco_test_bench_sweep eco test-bench-sweep
 }
 
+rm -f build/ci/base.built
 in_background units unit_steps
-in_background function function_steps
+for design in fdc_base fdc fdc_p8 fdc_1600 fdc_lp; do
+    in_background "function_$design" signoff_function "$design"
+done
 in_background release release_steps
+in_background base_checks base_check_steps
 in_background derivative derivative_steps
 in_background grade grade_steps
-in_background grade_function grade_function_steps
 in_background low_power low_power_steps
 in_background sweep sweep_steps
 wait
@@ -230,7 +232,8 @@ step test_check_models eco test-check-models
 step lp_check_footprint low_power check-footprint
 step lp_test_gate_checks low_power test-gate-checks
 
-for group in shared units function release derivative grade grade_function low_power sweep across; do
+for group in shared units function_fdc_base function_fdc function_fdc_p8 function_fdc_1600 function_fdc_lp release \
+    base_checks derivative grade low_power sweep across; do
     cat "$log_dir/results_$group.txt" 2>/dev/null || echo "FAIL  group_$group left no results"
 done > "$log_dir/results.txt"
 cat "$log_dir/results.txt"
