@@ -58,7 +58,9 @@ Sign-off and reports
 * ``make enable-counts`` counts each macro port's clock edges and enabled
   edges in the power window on the design's RTL.
 * ``make gate-checks`` reads the clock-gating setup and hold of the macro
-  gates after placement, the tree and the route, in both modes at SS and FF.
+  gates after placement, the tree and the route, in both modes at SS and FF,
+  and fails on a negative slack or a block without macro gates (``make
+  test-gate-checks``).
 * ``make check-clock-tree-cts`` reads insertion, skew and slew at the tree
   stage on placement estimates, ``make check-clock-tree`` on the routed
   block.
@@ -92,8 +94,8 @@ metal-only ECO and sign-off's frozen check, and release 1.4 the clock-gating
 checks of its macro gates. The unit testbenches and mutant runners run
 beside them, and so does the block bench of the ECO'd release and of P = 8
 at 600, 714 and 770 ps with every ``pclk`` setting. Last come the grade's
-grid drop and the footprints of the grade and of release 1.4 against
-release 1.2's. CI leaves the rest of sign-off (timing at every corner, gate
+grid drop, the footprints of the grade and of release 1.4 against release
+1.2's, and the gating report's test on release 1.2's ungated block. CI leaves the rest of sign-off (timing at every corner, gate
 simulation, crossings, power, static drop, DRC and LVS) to ``make signoff``,
 which takes 30 to 70 minutes and up to 23 GB a design.
 

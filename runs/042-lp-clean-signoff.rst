@@ -120,3 +120,33 @@ the cells that drive them 130.1 ps (release 1.2's buffers: 124.6 ps).
 clock edges in the window: every gated macro sees exactly its enabled edges (0 for the six macros of
 set A, 2,048 for each bank, 1,536 and 2,560 for the output and window
 macros), and every ungated port all 4,096.
+
+CI
+--
+
+``.ci/run`` on clean clones with an empty HOME, alone on the machine, 4
+threads a design:
+
+==========  =====================  ==========  ============================
+Commit      Steps                  Time        Longest group
+==========  =====================  ==========  ============================
+1f7575d     132 passed, 0 failed   30.8 min    grade, 1,744 s
+9ebddf3     132 passed, 0 failed   31.3 min    release, 1,774 s
+b8471ff     132 passed, 0 failed   29.1 min    release, 1,590 s
+==========  =====================  ==========  ============================
+
+With release 1.4 as a fifth design every group ran slower than in run 038
+(the layouts 410 to 541 s against 313 to 408 s, the sign-off function runs
+785 to 1,047 s against 684 to 899 s), and the grade's group, which ran its
+sign-off function run after its layout and checks, set the time. That run
+needs only the sources, and moved into a group of its own (9ebddf3); the
+release group then set the time, since it built the base, checked it and
+only then made the metal-only ECO on it. In b8471ff every design's sign-off
+function run is a group of its own from the start, and the base's checks run
+beside the ECO once the base is built. For that, the content stamps take a
+file of their own per call of make, as two calls now read the base's stamps
+at once. The groups then end between 1,374 and 1,590 s, all under heavier
+load (the layouts take 751 to 891 s), and no step was dropped. The new steps are the fifth design's flow, checksums and
+their test, layout checks and gating checks, its sign-off function run, the
+macro gate bench, its footprint against release 1.2's, and the tests of the
+gating report and of the power counts.
