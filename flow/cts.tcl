@@ -154,14 +154,14 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set macro_buffers {}
-dict for {name pins} $macro_clocks {
-    set macro [$block findInst $name]
-    set box [[$macro findITerm [lindex $pins 0]] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+# The feed of the leaf nearest a macro clock pin, and the place for the cell that drives the pin: beside it, just
+# outside the halo, on the side where the macro's rows are
+proc macro_clock_site {macro pin} {
+    set box [[$macro findITerm $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
     set best ""
-    foreach leaf $leaves {
+    foreach leaf $::leaves {
         lassign [centre_of $leaf] leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -169,16 +169,20 @@ dict for {name pins} $macro_clocks {
             set best_distance $distance
         }
     }
-    set feed [[$best findITerm A] getNet]
+    set side [expr {[$macro getOrient] in {MY R180} ? $::macro_halo + 1.0 : -$::macro_halo - 1.0}]
+    list [[$best findITerm A] getNet] [expr {$x + $side}] [expr {$y > $::band_y ? $y - 2.0 : $y + 2.0}]
+}
+
+set macro_buffers {}
+dict for {name pins} $macro_clocks {
+    set macro [$block findInst $name]
+    lassign [macro_clock_site $macro [lindex $pins 0]] feed x y
     foreach pin $pins {
         [$macro findITerm $pin] connect $feed
     }
     set loads [lmap pin $pins {sta::db_to_sta_pin [$macro findITerm $pin]}]
-    # Beside the pin, just outside the halo, on the side where the macro's rows are
-    set side [expr {[$macro getOrient] in {MY R180} ? $macro_halo + 1.0 : -$macro_halo - 1.0}]
-    set ypos [expr {$y > $band_y ? $y - 2.0 : $y + 2.0}]
-    set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $loads \
-        -location [list [expr {$x + $side}] $ypos] -buffer_name clk_macro -net_name clk_macro]
+    set buffer [insert_buffer -buffer_cell $macro_clock_buffer -load_pins $loads -location [list $x $y] \
+        -buffer_name clk_macro -net_name clk_macro]
     dict set macro_buffers $name [sta::sta_to_db_inst $buffer]
 }
 
@@ -190,27 +194,13 @@ dict for {name entries} $macro_gates {
     set macro [$block findInst $name]
     foreach entry $entries {
         lassign $entry pin gate
-        set box [[$macro findITerm $pin] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-        set best ""
-        foreach leaf $leaves {
-            lassign [centre_of $leaf] leaf_x leaf_y
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $leaf
-                set best_distance $distance
-            }
-        }
-        set feed [[$best findITerm A] getNet]
-        set side [expr {[$macro getOrient] in {MY R180} ? $macro_halo + 1.0 : -$macro_halo - 1.0}]
-        set ypos [expr {$y > $band_y ? $y - 2.0 : $y + 2.0}]
+        lassign [macro_clock_site $macro $pin] feed x y
         $gate swapMaster [[ord::get_db] findMaster $macro_gate_cell]
-        $gate setLocation [expr {round(($x + $side) * $dbu)}] [expr {round($ypos * $dbu)}]
+        $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
         [$gate findITerm CLK] connect $feed
         dict set gate_inputs "$name/$pin" [list [$gate findITerm CLK] [$macro findITerm $pin]]
         puts [format "cts: gate %s of %s/%s, %s, on %s at %.1f %.1f um" [$gate getName] $name $pin $macro_gate_cell \
-            [$feed getName] [expr {$x + $side}] $ypos]
+            [$feed getName] $x $y]
     }
 }
 
