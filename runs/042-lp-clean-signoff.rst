@@ -133,6 +133,7 @@ Commit      Steps                  Time        Longest group
 1f7575d     132 passed, 0 failed   30.8 min    grade, 1,744 s
 9ebddf3     132 passed, 0 failed   31.3 min    release, 1,774 s
 b8471ff     132 passed, 0 failed   29.1 min    release, 1,590 s
+91973b3     132 passed, 0 failed   28.9 min    release, 1,583 s
 ==========  =====================  ==========  ============================
 
 With release 1.4 as a fifth design every group ran slower than in run 038
@@ -146,7 +147,9 @@ function run is a group of its own from the start, and the base's checks run
 beside the ECO once the base is built. For that, the content stamps take a
 file of their own per call of make, as two calls now read the base's stamps
 at once. The groups then end between 1,374 and 1,590 s, all under heavier
-load (the layouts take 751 to 891 s), and no step was dropped. The new steps are the fifth design's flow, checksums and
+load (the layouts take 751 to 891 s), and no step was dropped. The last
+run is of the head after the tree stage's leaf search became one procedure
+for buffered and gated macros; every design's checksums passed in it. The new steps are the fifth design's flow, checksums and
 their test, layout checks and gating checks, its sign-off function run, the
 macro gate bench, its footprint against release 1.2's, and the tests of the
 gating report and of the power counts.
