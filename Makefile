@@ -153,6 +153,8 @@ $(FLOW_DIR)/route.odb: $(STAMP_DIR)/route.sum
 
 # A design whose settings set routed_eco takes its routed block through the ECO stage below.
 ROUTED_ECO := $(shell grep -qs '^set routed_eco 1' flow/$(CONFIG).tcl && echo yes)
+# and first through a hold repair at its ports in a session of each corner that eco_port_corners names.
+ECO_PORT_CORNERS := $(shell sed -n 's/^set eco_port_corners {\(.*\)}.*/\1/p' flow/$(CONFIG).tcl)
 ifeq ($(BASE_BUILD),)
 route: $(FLOW_DIR)/route.odb
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def: $(if $(ROUTED_ECO),$(FLOW_DIR)/eco.odb,$(FLOW_DIR)/route.odb) ;
@@ -160,9 +162,13 @@ endif
 
 # ECO
 # For a routed database with a few violations left: make eco, then the GDS and views take its result.
-$(eval $(call content_stamp,eco,$(FLOW_DIR)/route.odb flow/eco.tcl flow/timing.tcl $(SETTINGS) $(CONSTRAINTS) $(LAYOUT_HOOKS),))
+$(eval $(call content_stamp,eco,$(FLOW_DIR)/route.odb flow/eco.tcl $(if $(ECO_PORT_CORNERS),flow/eco_ports.tcl) flow/timing.tcl $(SETTINGS) $(CONSTRAINTS) $(LAYOUT_HOOKS),))
 $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco.sum
-	$(call run_layout,flow/eco.tcl,$(FLOW_DIR)/eco.log)
+	$(if $(ECO_PORT_CORNERS),in=$(FLOW_DIR)/route.odb; cells=; for corner in $(ECO_PORT_CORNERS); do \
+		ECO_PORT_CORNER=$$corner ECO_PORT_IN=$$in ECO_PORT_OUT=$(FLOW_DIR)/eco_ports_$$corner.odb \
+			$(call run_layout,flow/eco_ports.tcl,$(FLOW_DIR)/eco_ports_$$corner.log) || exit 1; \
+		in=$(FLOW_DIR)/eco_ports_$$corner.odb; cells="$$cells $(FLOW_DIR)/eco_ports_$$corner.cells"; \
+	done; ECO_IN=$$in ECO_PORT_CELLS="$$cells" )$(call run_layout,flow/eco.tcl,$(FLOW_DIR)/eco.log)
 	for mode in func shift; do \
 		TIMING_MODE=$$mode $(call run_layout,flow/timing.tcl,$(FLOW_DIR)/timing_$$mode.log); \
 	done
@@ -330,6 +336,29 @@ test-check-floorplan: $(FLOW_DIR)/place.odb
 	! CHECK_DEF=$(BUILD)/tmp/flipped.def $(call run_layout,checks/check_floorplan.tcl,$(BUILD)/tmp/check_flipped.log)
 	@grep -m 1 "orientation" $(BUILD)/tmp/check_flipped.log
 	@echo "check-floorplan failed on the flipped macro, as it should"
+
+# A west field made fuller than its limit (two lanes counted in it) must stop the floorplan.
+.PHONY: test-floorplan-fields test-channel-mouths
+test-floorplan-fields: $(SYNTH_NETLIST) $(KIT_DIR)/manifest.sum
+	@rm -rf $(BUILD)/tmp/floorplan_fields && mkdir -p $(BUILD)/tmp/floorplan_fields
+	! FLOW_DIR=$(BUILD)/tmp/floorplan_fields FLOW_SETTINGS_TEST=tests/floorplan/west_overfull.tcl \
+		$(call run_layout,flow/floorplan.tcl,$(BUILD)/tmp/floorplan_fields/floorplan.log)
+	grep 'floorplan: fuller than 70%: west' $(BUILD)/tmp/floorplan_fields/floorplan.log
+	@echo "the floorplan stopped on the overfull west field, as it should"
+
+# The channel mouths that the spares and the congestion report take must face the band at each stacked column:
+# without the band-side macro of the north register file column, the west channel's mouth must move.
+test-channel-mouths: $(FLOW_DIR)/place.odb
+	@mkdir -p $(BUILD)/tmp/mouths
+	MOUTHS_DEF=$(FLOW_DIR)/place.def $(call run_layout,tests/floorplan/mouths.tcl,$(BUILD)/tmp/mouths/placed.log)
+	grep '^mouth ' $(BUILD)/tmp/mouths/placed.log
+	grep -v 'u_split.u_reorder.u_macro ' $(FLOW_DIR)/place.def > $(BUILD)/tmp/mouths/no_split.def
+	MOUTHS_DEF=$(BUILD)/tmp/mouths/no_split.def $(call run_layout,tests/floorplan/mouths.tcl,$(BUILD)/tmp/mouths/no_split.log)
+	grep '^mouth north .*u_input_window.*|.*u_fft_forward' $(BUILD)/tmp/mouths/placed.log > $(BUILD)/tmp/mouths/placed.west
+	grep '^mouth north .*u_input_window.*|.*u_fft_forward' $(BUILD)/tmp/mouths/no_split.log > $(BUILD)/tmp/mouths/no_split.west
+	! cmp -s $(BUILD)/tmp/mouths/placed.west $(BUILD)/tmp/mouths/no_split.west
+	! MOUTHS_DEF=$(BUILD)/tmp/mouths/missing.def $(call run_layout,tests/floorplan/mouths.tcl,$(BUILD)/tmp/mouths/missing.log)
+	@echo "the west channel's mouth moved without the register file at the band, and a missing DEF failed, as they should"
 
 check-clock-tree: $(ROUTED)
 	CHECK_DEF=$(FLOW_DIR)/final.def CHECK_SPEF=$(FLOW_DIR)/final_%s.spef \
@@ -571,6 +600,37 @@ kernel-read: $(FLOW_DIR)/place.odb
 	$(call run_layout,flow/kernel_read.tcl,$(REPORT_DIR)/kernel_read.log)
 	@cat $(REPORT_DIR)/kernel_read.rpt
 
+# UTILIZATION AND FIELDS
+# Placed cells and macros over the core, and each field's cells over its free rows, after each stage
+FIELD_STAGES ?= place cts final
+FIELD_LEFS = $(addprefix --lef $(KIT_DIR)/lef/,cells_L.lef cells_SL.lef $(addsuffix .lef,$(MACROS)))
+.PHONY: field-density test-field-density
+field-density: $(ROUTED)
+	python3 checks/field_density.py $(foreach stage,$(FIELD_STAGES),$(stage)=$(FLOW_DIR)/$(stage).def) $(FIELD_LEFS) \
+		--out $(REPORT_DIR)/field_density.rpt
+
+# A placement without its lane macros, one with a line that does not read, and a missing DEF must each fail.
+test-field-density: $(FLOW_DIR)/place.odb
+	@mkdir -p $(BUILD)/tmp/fields
+	grep -v 'u_lane.u_set_[ab].u_macro ' $(FLOW_DIR)/place.def > $(BUILD)/tmp/fields/no_lanes.def
+	! python3 checks/field_density.py place=$(BUILD)/tmp/fields/no_lanes.def $(FIELD_LEFS) > $(BUILD)/tmp/fields/no_lanes.log
+	grep 'field-density: FAIL .* no lane macro' $(BUILD)/tmp/fields/no_lanes.log
+	awk '!done && /^ *- .* \+ PLACED/ { sub(/\+ PLACED \(/, "+ PLACED ("); sub(/ \) /, " "); done = 1 } { print }' \
+		$(FLOW_DIR)/place.def > $(BUILD)/tmp/fields/garbled.def
+	! python3 checks/field_density.py place=$(BUILD)/tmp/fields/garbled.def $(FIELD_LEFS) > $(BUILD)/tmp/fields/garbled.log
+	grep 'field-density: FAIL .* cannot read the component line' $(BUILD)/tmp/fields/garbled.log
+	! python3 checks/field_density.py place=$(BUILD)/tmp/fields/missing.def $(FIELD_LEFS)
+	@echo "field-density failed without the lane macros, on the unread line and on the missing DEF, as it should"
+
+# SETUP BY CLASS BEFORE THE TREE
+# The worst setup at SS of each class of path on the placed block and on global routes of the tree's database
+.PHONY: path-classes
+path-classes: $(FLOW_DIR)/cts.odb
+	for stage in place groute; do \
+		PATHS_STAGE=$$stage $(call run_layout,flow/path_classes.tcl,$(REPORT_DIR)/path_classes_$$stage.log) || exit 1; \
+	done
+	@head -n 12 $(REPORT_DIR)/path_classes_place.rpt $(REPORT_DIR)/path_classes_groute.rpt
+
 # HOLD BY CLASS
 # Worst hold at FF of each class of path, one session a mode
 hold-classes: $(ROUTED)
@@ -578,6 +638,56 @@ hold-classes: $(ROUTED)
 		TIMING_MODE=$$mode $(call run_layout,flow/hold_classes.tcl,$(REPORT_DIR)/hold_classes_$$mode.log); \
 	done
 	@cat $(REPORT_DIR)/hold_classes_func.rpt $(REPORT_DIR)/hold_classes_shift.rpt
+
+# PORT TIMING BY CORNER
+# Worst setup and hold of each group of ports, one session a corner as sign-off times them, and then the flow's
+# corners together in one session as its repairs see them, on the stage that PORT_STAGE names (final by default)
+PORT_STAGE ?= final
+PORT_CORNERS ?= SS TT FF
+PORT_TOGETHER ?= SS FF
+.PHONY: port-timing
+port-timing: $(if $(filter final,$(PORT_STAGE)),$(ROUTED),$(FLOW_DIR)/$(PORT_STAGE).odb)
+	for mode in func shift; do \
+		for corner in $(PORT_CORNERS); do \
+			TIMING_MODE=$$mode PORT_STAGE=$(PORT_STAGE) PORT_CORNER=$$corner \
+				$(call run_layout,flow/port_timing.tcl,$(REPORT_DIR)/port_timing_$(PORT_STAGE)_$${mode}_$$corner.log) || exit 1; \
+		done; \
+		TIMING_MODE=$$mode PORT_STAGE=$(PORT_STAGE) PORT_CORNER="$(PORT_TOGETHER)" \
+			$(call run_layout,flow/port_timing.tcl,$(REPORT_DIR)/port_timing_$(PORT_STAGE)_$${mode}_together.log) || exit 1; \
+	done
+	@cat $(foreach mode,func shift,$(foreach corner,$(PORT_CORNERS) $(subst $(eval) ,_,$(PORT_TOGETHER)),\
+		$(REPORT_DIR)/port_timing_$(PORT_STAGE)_$(mode)_$(corner).rpt))
+
+# The port timing above beside a sign-off run's, group by group; PORT_SIGNOFF names the run's timing folder. A
+# hold slack that differs by more than 3 ps fails.
+PORT_SIGNOFF ?= $(SIGNOFF_OUT)/timing
+.PHONY: port-table test-port-table
+port-table:
+	python3 checks/port_table.py --flow $(REPORT_DIR) --signoff $(PORT_SIGNOFF) --out $(REPORT_DIR)/port_table.rpt
+
+# A flow report with one hold slack 10 ps better, one with a line that does not read, and a missing report
+# must each fail.
+test-port-table:
+	@rm -rf $(BUILD)/tmp/port_table && mkdir -p $(BUILD)/tmp/port_table/better $(BUILD)/tmp/port_table/garbled
+	for mode in func shift; do for corner in SS TT FF; do \
+		cp $(REPORT_DIR)/port_timing_final_$${mode}_$$corner.rpt $(BUILD)/tmp/port_table/better/ || exit 1; \
+		cp $(REPORT_DIR)/port_timing_final_$${mode}_$$corner.rpt $(BUILD)/tmp/port_table/garbled/ || exit 1; \
+	done; done
+	python3 checks/port_table.py --flow $(REPORT_DIR) --signoff $(PORT_SIGNOFF) --within 9 > $(BUILD)/tmp/port_table/base.log \
+		|| true
+	grep '^port-table: ' $(BUILD)/tmp/port_table/base.log
+	! grep '^port-table: .*func FF sample inputs hold' $(BUILD)/tmp/port_table/base.log
+	awk '/^sample inputs +hold +FF/ { $$5 = sprintf("%.1f", $$5 + 10) } { print }' $(REPORT_DIR)/port_timing_final_func_FF.rpt \
+		> $(BUILD)/tmp/port_table/better/port_timing_final_func_FF.rpt
+	! python3 checks/port_table.py --flow $(BUILD)/tmp/port_table/better --signoff $(PORT_SIGNOFF) --within 9 \
+		> $(BUILD)/tmp/port_table/better.log
+	grep '^port-table: FAIL.*func FF sample inputs hold' $(BUILD)/tmp/port_table/better.log
+	sed -i '2s/ ps / ps? /' $(BUILD)/tmp/port_table/garbled/port_timing_final_func_SS.rpt
+	! python3 checks/port_table.py --flow $(BUILD)/tmp/port_table/garbled --signoff $(PORT_SIGNOFF) --within 1000 \
+		> $(BUILD)/tmp/port_table/garbled.log
+	grep 'port-table: FAIL .* cannot read the line' $(BUILD)/tmp/port_table/garbled.log
+	! python3 checks/port_table.py --flow $(BUILD)/tmp/port_table/missing --signoff $(PORT_SIGNOFF)
+	@echo "port-table failed on the better hold, the unread line and the missing report, as it should"
 
 # MACRO GATES
 # Clock-gating setup and hold at the gates that drive macro clock pins, one session a stage, mode and corner
@@ -717,6 +827,27 @@ picture-routed: $(ROUTED)
 	PICTURE_DEF=$(if $(BASE_BUILD),$(BASE_FLOW),$(FLOW_DIR))/cts.def PICTURE_PNG=$(REPORT_DIR)/congestion.png \
 		PICTURE_HEAT_MAP="Estimated Congestion (RUDY)" PICTURE_WIDTH=900 \
 		$(call run_viewer,flow/picture.tcl,$(REPORT_DIR)/picture_congestion.log)
+
+# SHARED FUNCTION CHECKS
+# A configuration whose function groups CI takes from another's run must name the same design description and
+# macro models; one that names another description must fail.
+SAME_DESIGN_AS ?= fdc_lp
+.PHONY: same-design test-same-design
+same-design:
+	python3 checks/same_design.py signoff/$(SAME_DESIGN_AS).toml $(SIGNOFF_CONFIG)
+
+test-same-design:
+	@mkdir -p $(BUILD)/tmp/same_design
+	sed 's/^design = .*/design = "design_eco.json"/' $(SIGNOFF_CONFIG) > $(BUILD)/tmp/same_design/other_design.toml
+	! python3 checks/same_design.py signoff/$(SAME_DESIGN_AS).toml $(BUILD)/tmp/same_design/other_design.toml \
+		> $(BUILD)/tmp/same_design/other_design.log
+	grep 'same-design: FAIL .* names design_eco.json' $(BUILD)/tmp/same_design/other_design.log
+	sed 's#tb/models/fakeram_256x64.v#tb/models/fakeram_256x128.v#' $(SIGNOFF_CONFIG) > $(BUILD)/tmp/same_design/other_model.toml
+	! python3 checks/same_design.py signoff/$(SAME_DESIGN_AS).toml $(BUILD)/tmp/same_design/other_model.toml \
+		> $(BUILD)/tmp/same_design/other_model.log
+	grep 'same-design: FAIL .* different macro models' $(BUILD)/tmp/same_design/other_model.log
+	! python3 checks/same_design.py signoff/$(SAME_DESIGN_AS).toml $(BUILD)/tmp/same_design/missing.toml
+	@echo "same-design failed on another description, another model and a missing configuration, as it should"
 
 # CASES AND CI
 cases:

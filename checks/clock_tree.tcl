@@ -124,8 +124,8 @@ foreach corner $corners {
 }
 
 # SLEW
-# Read against the sink slew that the tree is built to, at the macro clock pins and at the clock pins of the
-# clock gates, over all corners
+# Read against the sink slew that the tree is built to, at every sink, at the macro clock pins and at the clock
+# pins of the clock gates, over all corners
 set gate_pins [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]
 set macro_pins [lmap pin $sinks {expr {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]] ? $pin : [continue]}}]
 set driver_pins {}
@@ -139,7 +139,7 @@ foreach pin $macro_pins {
         }
     }
 }
-foreach {kind pins} [list "macro clock pins" $macro_pins "clock gate pins" $gate_pins \
+foreach {kind pins} [list "clock sinks" $sinks "macro clock pins" $macro_pins "clock gate pins" $gate_pins \
         "clock inputs of the cells that drive macro clock pins" [lsort -unique $driver_pins]] {
     set slews [lsort -real -decreasing -index 0 [lmap pin $pins {list [get_property $pin slew_max] [get_full_name $pin]}]]
     if {[llength $slews] == 0} {

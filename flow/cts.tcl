@@ -271,6 +271,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+constraints_over_wires
 report_timing_summary cts_tree
 report_clock_tree cts_tree
 
@@ -280,6 +281,10 @@ hook cts_repair
 repair_design
 repair_setup_and_hold $setup_margin $hold_margin
 repair_hold_in_modes $hold_margin
+if {$hold_unshare} {
+    unshare_hold_cells $hold_margin
+    repair_hold_in_modes $hold_margin
+}
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -1,12 +1,27 @@
 source flow/settings.tcl
 
 read_corners
-read_db $flow_dir/route.odb
+# The routed block, or what the port sessions of one corner each made of it (ECO_IN), whose cells ECO_PORT_CELLS
+# lists in files of names
+read_db [expr {[info exists ::env(ECO_IN)] && $::env(ECO_IN) ne "" ? $::env(ECO_IN) : "$flow_dir/route.odb"}]
+set port_cells {}
+if {[info exists ::env(ECO_PORT_CELLS)]} {
+    foreach file $::env(ECO_PORT_CELLS) {
+        set stream [open $file]
+        foreach name [split [string trim [read $stream]] \n] {
+            if {$name ne ""} {
+                dict set port_cells $name 1
+            }
+        }
+        close $stream
+    }
+}
 set ::clock_tree_built 1
 read_constraints
 foreach corner $corners {
     read_spef -corner $corner $flow_dir/final_$corner.spef
 }
+constraints_over_wires
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_dont_use $dont_use
 set block [ord::get_db_block]
@@ -15,7 +30,8 @@ set block [ord::get_db_block]
 # Sign-off times one corner a session and puts each input's reference pin at that corner's mean clock arrival.
 # At the sample and scan inputs of release 1.4 it read hold up to 22 ps worse than this session of two corners
 # (run 041), so the inputs' earliest arrival is taken that much earlier here.
-if {$eco_port_hold_margin > 0} {
+# A configuration that repairs its ports in a session of each corner (eco_port_corners) takes the margin there.
+if {$eco_port_hold_margin > 0 && [llength $eco_port_corners] == 0} {
     set early [expr {-$eco_port_hold_margin}]
     set clk_inputs {in_valid in_channel[*] in_sample[*]}
     for {set chain 0} {$chain < 15} {incr chain} {
@@ -63,7 +79,7 @@ set touched {}
 set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst] && ![dict exists $port_cells $name]} {
         continue
     }
     incr changed

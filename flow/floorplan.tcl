@@ -65,14 +65,19 @@ set row_h [expr {[$site getHeight] / double($dbu)}]
 set margin_x [expr {ceil($core_margin / $site_w) * $site_w}]
 set margin_y [expr {ceil($core_margin / $row_h) * $row_h}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-if {$footprint ne ""} {
-    # A speed grade keeps the die of the footprint that it shares, and the core is that die less its margins.
-    source $footprint
-    lassign $footprint_die die_w die_h
+if {$footprint ne "" || $die_size ne ""} {
+    # A speed grade keeps the die of the footprint that it shares, and a design drawn for a slot of the chip keeps
+    # that slot; the core is that die less its margins.
+    if {$footprint ne ""} {
+        source $footprint
+        lassign $footprint_die die_w die_h
+    } else {
+        lassign $die_size die_w die_h
+    }
     set core_w [expr {$die_w - 2 * $margin_x}]
     set core_h [expr {$die_h - 2 * $margin_y}]
     if {abs($core_h / $row_h - round($core_h / $row_h)) > 1e-6 || abs($core_w / $site_w - round($core_w / $site_w)) > 1e-6} {
-        error "floorplan: the footprint's die leaves a core off the rows and sites"
+        error "floorplan: the die of [format "%.3f x %.3f" $die_w $die_h] um leaves a core off the rows and sites"
     }
 } else {
     # The die keeps the aspect ratio and the core is the die less its margins: (a h - 2 mx)(h - 2 my) = core area.
@@ -206,8 +211,88 @@ proc place_tier {west east north} {
     }
     return $widths
 }
-set channels_n [place_tier $west_n $east_n 1]
-set channels_s [place_tier $west_s $east_s 0]
+# Under the stacked rule the east field keeps channels of east_channel um, and the west field takes the rest of
+# the tier. There each west pair stands in one column, its first macro against the tier's edge and the second
+# abutting it on the band's side: the input window (or output buffer) column faces east and the register file
+# column faces west, across the channel of the west field's logic. The two macros of a column stand stack_gap
+# apart. The column's backs keep a halo from the core
+# edge and two from the east field.
+proc place_tier_stacked {west east north} {
+    set east_used 0.0
+    foreach pair $east {
+        foreach inst $pair {
+            set east_used [expr {$east_used + [lindex [size_of $inst] 0]}]
+        }
+    }
+    set east_w [expr {$east_used + [llength $east] * $::east_channel + ([llength $east] - 1) * 2 * $::macro_halo}]
+    set west_w [expr {$::core_w - $east_w}]
+    lassign $west column_a column_b
+    set column_a_w [tcl::mathfunc::max {*}[lmap inst $column_a {lindex [size_of $inst] 0}]]
+    set column_b_w [tcl::mathfunc::max {*}[lmap inst $column_b {lindex [size_of $inst] 0}]]
+    set edge $::macro_halo
+    set gap [expr {2 * $::macro_halo}]
+    set channel [expr {$west_w - $edge - $column_a_w - $column_b_w - $gap}]
+    if {$channel < 2 * $::macro_halo} {
+        error [format "floorplan: west field of %.2f um leaves a channel of %.2f um between its columns" $west_w $channel]
+    }
+    set top [expr {$::margin_y + $::core_h}]
+    set orients [expr {$north ? {MY R0} : {R180 MX}}]
+    foreach column [list $column_a $column_b] \
+            x [list [expr {$::margin_x + $edge}] [expr {$::margin_x + $edge + $column_a_w + $channel}]] \
+            orient $orients {
+        set x [snap $x $::site_w]
+        if {$north} {
+            set y [expr {floor(($top - [lindex [size_of [lindex $column 0]] 1]) / $::row_h) * $::row_h}]
+        } else {
+            set y $::margin_y
+        }
+        foreach inst $column {
+            set h [lindex [size_of $inst] 1]
+            place_macro -macro_name [$inst getName] -orientation $orient -location [list $x $y]
+            if {$north} {
+                set y [expr {$y - [lindex [size_of [lindex $column 1]] 1] - $::stack_gap}]
+            } else {
+                set y [expr {$y + $h + $::stack_gap}]
+            }
+        }
+    }
+    # The east field from the gap on, as under the equal rule
+    set x [expr {$::margin_x + $west_w}]
+    set widths {}
+    set index 0
+    foreach pair $east {
+        lassign $pair left right
+        lassign [size_of $left] left_w left_h
+        lassign [size_of $right] right_w right_h
+        if {$north} {
+            set left_y [expr {floor(($top - $left_h) / $::row_h) * $::row_h}]
+            set right_y [expr {floor(($top - $right_h) / $::row_h) * $::row_h}]
+        } else {
+            set left_y $::margin_y
+            set right_y $::margin_y
+        }
+        place_macro -macro_name [$left getName] -orientation [lindex $orients 0] \
+            -location [list [snap $x $::site_w] $left_y]
+        set x [expr {$x + $left_w + $::east_channel}]
+        place_macro -macro_name [$right getName] -orientation [lindex $orients 1] \
+            -location [list [snap $x $::site_w] $right_y]
+        set x [expr {$x + $right_w + 2 * $::macro_halo}]
+        lappend widths $::east_channel
+    }
+    set tier [expr {$north ? "north" : "south"}]
+    puts [format "floorplan: %s tier west field %.2f um (edge %.2f, column %.2f, channel %.2f, column %.2f, gap %.2f), east field %.2f um, channels %.2f um" \
+        $tier $west_w $edge $column_a_w $channel $column_b_w $gap $east_w $::east_channel]
+    set ::west_field_w $west_w
+    # The channels as place_tier lists them: the west pairs' channel, then the east pairs'
+    return [concat [list $channel $channel] $widths]
+}
+if {$channel_rule eq "stacked"} {
+    set channels_n [place_tier_stacked $west_n $east_n 1]
+    set channels_s [place_tier_stacked $west_s $east_s 0]
+} else {
+    set channels_n [place_tier $west_n $east_n 1]
+    set channels_s [place_tier $west_s $east_s 0]
+}
 puts [format "floorplan: middle band %.2f um" $band]
 
 # The banks' channel carries two 224-bit reads and two 256-bit write-backs, whatever P.
@@ -231,6 +316,52 @@ foreach inst [$block getInsts] {
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# FIELDS
+# Each field's free rows, the rows left between the macros' halos less the taps, against the synthesized area of
+# the units that it holds: the west field the FFTs, the window, the reorders, the output buffer and the control,
+# the east field the lanes, the banks, the bin adder and the rest. A field fuller than field_limit stops here.
+if {$channel_rule eq "stacked"} {
+    set field_x [expr {$margin_x + $west_field_w}]
+    set fields {west 0.0 east 0.0}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set x1 [expr {[$box xMin] / double($dbu)}]
+        set x2 [expr {[$box xMax] / double($dbu)}]
+        set h [expr {[$box dy] / double($dbu)}]
+        dict set fields west [expr {[dict get $fields west] + max(0.0, min($x2, $field_x) - $x1) * $h}]
+        dict set fields east [expr {[dict get $fields east] + max(0.0, $x2 - max($x1, $field_x)) * $h}]
+    }
+    set units {west 0.0 east 0.0}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+        if {[$master getType] in {CORE_WELLTAP ENDCAP}} {
+            set x [expr {[lindex [$inst getLocation] 0] / double($dbu)}]
+            set field [expr {$x < $field_x ? "west" : "east"}]
+            dict set fields $field [expr {[dict get $fields $field] - $area}]
+            continue
+        }
+        set unit [lindex [split [string map {\\ ""} [$inst getName]] ./] 0]
+        set field [expr {$unit in $west_units ? "west" : "east"}]
+        dict set units $field [expr {[dict get $units $field] + $area}]
+    }
+    set full {}
+    foreach field {west east} {
+        set share [expr {[dict get $units $field] / [dict get $fields $field]}]
+        puts [format "floorplan: %s field %.0f um2 of free rows for %.0f um2 of its units' cells, %.1f%% full" \
+            $field [dict get $fields $field] [dict get $units $field] [expr {100 * $share}]]
+        if {$share > $field_limit} {
+            lappend full [format "%s %.1f%%" $field [expr {100 * $share}]]
+        }
+    }
+    if {[llength $full]} {
+        error [format "floorplan: fuller than %.0f%%: %s" [expr {100 * $field_limit}] [join $full ", "]]
+    }
+}
 
 # PINS
 set half_w [expr {$die_w / 2}]

@@ -18,44 +18,36 @@ if {$stage eq "cts"} {
 }
 
 # CLASSES
-# A class is the unit that launches, the unit that captures and, at a macro, the pin's bus.
-proc unit_of {name} {
-    set name [regsub {/[^/]+$} [string map {\\ ""} $name] {}]
-    set parts [split $name .]
-    set unit [regsub {^gen_lane\[[0-9]+\]$} [lindex $parts 0] {gen_lane[*]}]
-    if {$unit in {u_fft_forward u_fft_inverse u_csr u_spectra_delay u_merge u_split} && [llength $parts] > 2} {
-        append unit . [regsub {[0-9]+$} [lindex $parts 1] *]
-    }
-    return $unit
-}
+source flow/classes.tcl
 
-proc end_of {pin} {
+# A hold cell is one that the hold repair named hold*, or a kit hold buffer (HB*), which the repair may also
+# leave under another name once it resizes or moves a buffer.
+proc is_hold_cell {pin} {
     set name [get_full_name $pin]
-    if {[string first / $name] < 0} {
-        return "port [regsub {\[[0-9]+\]$} $name {}]"
+    if {[regexp {^hold[0-9]+/} $name]} {
+        return 1
     }
     set cell [get_cells -of_objects $pin]
-    if {[string match fake* [get_property $cell ref_name]]} {
-        return "[unit_of [get_full_name $cell]] macro [regsub {\[[0-9]+\]$} [get_property $pin lib_pin_name] {}]"
-    }
-    return "[unit_of [get_full_name $cell]] register"
+    string match HB* [get_property $cell ref_name]
 }
 
-# Hold cells on a path and their delay, from the arrival at each one's input to its output
-proc padding_of {path} {
+# Hold cells on a path and their delay, from the arrival at each one's input to its output; with names, the
+# cells' names instead
+proc padding_of {path {names 0}} {
     set cells 0
     set delay 0.0
+    set found {}
     set previous ""
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
-        set name [get_full_name $pin]
-        if {[regexp {^hold[0-9]+/} $name] && [get_property $pin direction] eq "output" && $previous ne ""} {
+        if {[get_property $pin direction] eq "output" && $previous ne "" && [is_hold_cell $pin]} {
             incr cells
             set delay [expr {$delay + [get_property $point arrival] - $previous}]
+            lappend found [get_full_name [get_cells -of_objects $pin]]
         }
         set previous [get_property $point arrival]
     }
-    list $cells $delay
+    expr {$names ? $found : [list $cells $delay]}
 }
 
 # CRITICAL SETUP ENDS BY CLASS
@@ -77,6 +69,24 @@ foreach path $paths {
         set worst($class) [list $slack $cells $delay "$start -> [get_full_name [get_property $path endpoint]]"]
     }
     set padding($class) [expr {([info exists padding($class)] ? $padding($class) : 0.0) + $delay}]
+}
+
+# NEAR THE WORST SETUP
+# Every setup end within near_ps of the worst, its worst path, and the distinct hold cells on those paths
+set near_ps 30.0
+set worst_setup [get_property [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0] slack]
+set near_paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max [expr {$worst_setup + $near_ps}] -sort_by_slack]
+set near_cells {}
+set near_padded 0
+foreach path $near_paths {
+    set names [padding_of $path 1]
+    if {[llength $names]} {
+        incr near_padded
+    }
+    foreach name $names {
+        dict lappend near_cells $name [get_full_name [get_property $path endpoint]]
+    }
 }
 
 # MACRO INPUTS
@@ -104,7 +114,9 @@ foreach pin $macro_pins {
 }
 
 # REPORT
-set all_hold [llength [get_cells -quiet hold*]]
+set all_hold [llength [lmap cell [get_cells *] {
+    expr {[regexp {^hold[0-9]+$} [get_full_name $cell]] || [string match HB* [get_property $cell ref_name]] ? $cell : [continue]}
+}]]
 set report [open $flow_dir/reports/hold_padding_$stage.rpt w]
 puts $report "setup at $corner in func on the $stage database: [llength $paths] ends below $limit_ps ps, $all_hold hold cells in the block"
 puts $report ""
@@ -114,6 +126,25 @@ foreach class [lsort -command {apply {{a b} {expr {[lindex $::worst($a) 0] < [li
     set with [expr {[info exists padded($class)] ? $padded($class) : 0}]
     puts $report [format "%-64s %6d %6d %9.1f %9.1f %7d %9.1f  %s" $class $count($class) $with $padding($class) \
         $slack $cells $delay $example]
+}
+# A shared hold cell drives more than one load, so that it may pad a branch that does not need it
+set near_lines {}
+set near_shared 0
+foreach name [lsort [dict keys $near_cells]] {
+    set cell [get_cells $name]
+    set out [get_pins -of_objects $cell -filter "direction == output"]
+    set fanout [llength [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"]]
+    if {$fanout > 1} {
+        incr near_shared
+    }
+    lappend near_lines [list [expr {-$fanout}] [format "  %-24s %-22s fanout %2d, on %d of these paths, e.g. to %s" $name \
+        [get_property $cell ref_name] $fanout [llength [dict get $near_cells $name]] [lindex [dict get $near_cells $name] 0]]]
+}
+puts $report ""
+puts $report [format "near the worst setup: %d ends within %.0f ps of the worst (%.1f ps), %d of their worst paths with hold cells, %d distinct hold cells, %d of them shared (fanout 2 or more)" \
+    [llength $near_paths] $near_ps $worst_setup $near_padded [dict size $near_cells] $near_shared]
+foreach line [lrange [lsort -integer -index 0 $near_lines] 0 19] {
+    puts $report [lindex $line 1]
 }
 puts $report ""
 puts $report "macro inputs: $macro_total pins timed, $macro_padded with hold cells on their worst setup path"

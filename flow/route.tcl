@@ -14,6 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
 global_route -congestion_report_file $flow_dir/reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+constraints_over_wires
 report_timing_summary groute
 
 # REPAIR ON GLOBAL ROUTES
@@ -22,6 +23,10 @@ hook route_repair
 repair_design
 repair_setup_and_hold $route_setup_margin $route_hold_margin
 repair_hold_in_modes $route_hold_margin
+if {$hold_unshare} {
+    unshare_hold_cells $route_hold_margin
+    repair_hold_in_modes $route_hold_margin
+}
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -9,11 +9,19 @@ set aspect 1.6                      ;# width over height, wide side north
 set core_margin 3.0
 set macro_halo 2.0
 set min_band 12.0                   ;# least height of the middle band between the tiers
-set channel_rule equal              ;# equal shares, or pins: by the signal pins that face each channel
+set channel_rule equal              ;# equal shares, pins: by the signal pins that face each channel, or stacked
+set east_channel 12.94              ;# um, each east channel under the stacked rule
+# Abutting, the router could not keep M4 spacing between the pin 48 nm from one macro's end and the other macro
+# (two markers on the first route of the compact block), so the macros of a column stand one row apart.
+set stack_gap 0.27                  ;# um between the two macros of a column under the stacked rule
+set field_limit 0.70                ;# synthesized cells over a field's free rows, under the stacked rule
+set west_units {u_fft_forward u_fft_inverse u_input_window u_output_buffer u_split u_merge u_schedule u_csr
+    u_core_reset u_apb_reset}
 set min_bank_channel 12.0           ;# um between the two past-spectra banks of a tier
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set footprint ""                    ;# a file of die and signal pins to keep (flow/footprint.py), or none
+set die_size ""                     ;# um, width and height of a die that the chip fixes, or none
 
 # POWER GRID
 set mesh_width 1.6                  ;# um, each rail's M8 and M9 straps, 2 um at most
@@ -61,6 +69,13 @@ set spare_mouth_depth 5.0             ;# um either side of a channel's mouth kep
 # up to 20 ps between clearances of 0 to 7 um, and 3.5 um left the most margin at P = 8.
 set spare_trunk_clearance 3.5         ;# um either side of the trunk's path, 0 for none
 
+# PORT REFERENCE
+# The constraints put each port's budget on the register nearest the mean clock arrival, chosen when they are
+# read. Read before any wires, as this flow has read them, that choice leaves out the wires' delay, where
+# sign-off reads its parasitics first: on the compact block the sample inputs' hold at TT read 9.6 ps better in
+# the flow than in sign-off, and equal once the constraints were read again over sign-off's parasitics.
+set constraints_after_wires 0         ;# 1: every session reads the constraints again once its wires are in
+
 # CORNERS
 set corners {SS FF}                   ;# timed and repaired together from the tree on
 set view_corners {SS TT FF}           ;# SPEF and timing views
@@ -82,6 +97,7 @@ set gated_fanout 16
 set setup_margin 10
 set hold_margin 10
 set hold_buffers ""                   ;# cells freed for hold repair, or none
+set hold_unshare 0                    ;# 1: loads that keep their hold without a shared hold cell move ahead of it
 
 # ROUTE
 set top_signal_layer M7
@@ -95,12 +111,17 @@ set eco_hold_margin 5                 ;# ps on extracted wires; a wider one pads
 set eco_top_layer M4                  ;# a metal-only change is routed on M1 to M4, below the tree and the grid
 set routed_eco 0                      ;# 1: the routed block goes through the ECO stage before the GDS
 set eco_port_hold_margin 0            ;# ps more of hold that the ECO takes at every input port
+set eco_port_corners {}               ;# corners whose own sessions repair the ports' hold before the ECO
 
 # CONFIGURATION
 # A derivative's own settings, where it has a file, follow the release's.
 set config_settings flow/$::env(CONFIG).tcl
 if {[file exists $config_settings]} {
     source $config_settings
+}
+# A test's settings, last, where FLOW_SETTINGS_TEST names a file
+if {[info exists ::env(FLOW_SETTINGS_TEST)] && $::env(FLOW_SETTINGS_TEST) ne ""} {
+    source $::env(FLOW_SETTINGS_TEST)
 }
 
 proc read_libraries {corner} {
@@ -132,6 +153,14 @@ proc read_corners {} {
 proc read_constraints {} {
     read_sdc constraints/fdc_func.sdc
     unset_case_analysis [get_ports scan_en]
+}
+
+# The constraints again, where the configuration reads them over the wires: the ports then count from the
+# register that sign-off takes with its parasitics.
+proc constraints_over_wires {} {
+    if {$::constraints_after_wires} {
+        read_constraints
+    }
 }
 
 # Rising clock arrival at a pin, midway between early and late, so without the derates
@@ -210,6 +239,51 @@ proc repair_setup_and_hold {setup_margin hold_margin} {
     hold_buffers_free 1
     repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
     hold_buffers_free 0
+}
+
+# Hold padding on the branches that need it. A hold cell that drives several loads delays them all, and a load
+# whose paths keep their hold without the cell pays its delay in setup only: release 1.4's worst setup path
+# carried a kit hold buffer of 39 ps with two loads. Each load of a hold cell (named
+# hold* by the repair, or a cell of the hold_buffers) whose hold slack, less the cell's least delay, stays at the
+# margin goes back to the cell's input net; the cell keeps at least the load with the least hold slack. The
+# hold repair that follows pads any branch that the moves left short.
+proc unshare_hold_cells {margin} {
+    set moved 0
+    set cells 0
+    foreach cell [get_cells *] {
+        set master [get_property $cell ref_name]
+        set name [get_full_name $cell]
+        if {![regexp {^hold[0-9]+$} $name] && ($::hold_buffers eq "" || "${master}" ni $::hold_buffers)} {
+            continue
+        }
+        set in [get_pins -of_objects $cell -filter "direction == input"]
+        set out [get_pins -of_objects $cell -filter "direction == output"]
+        if {[llength $in] != 1 || [llength $out] != 1} {
+            continue
+        }
+        set loads [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"]
+        if {[llength $loads] < 2} {
+            continue
+        }
+        set delay [expr {min([get_property $out arrival_min_rise] - [get_property $in arrival_min_rise],
+            [get_property $out arrival_min_fall] - [get_property $in arrival_min_fall])}]
+        set ranked [lsort -real -index 1 [lmap load $loads {list $load [get_property $load slack_min]}]]
+        set free [lmap item [lrange $ranked 1 end] {
+            expr {[lindex $item 1] - $delay >= $margin ? [lindex $item 0] : [continue]}
+        }]
+        if {![llength $free]} {
+            continue
+        }
+        set input_net [[sta::sta_to_db_pin $in] getNet]
+        foreach load $free {
+            set iterm [sta::sta_to_db_pin $load]
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+        incr cells
+        incr moved [llength $free]
+    }
+    puts "hold cells: $moved loads moved ahead of $cells shared hold cells"
 }
 
 proc hold_buffers_free {free} {

@@ -63,30 +63,11 @@ proc free_of_fixed {x1 x2 y} {
 # CHANNEL MOUTHS
 # A channel is a gap of a tier wider than two halos, between two macros or between a macro and the core edge.
 # Its mouth is where it opens onto the middle band, at the inner edge of the shorter side.
-set middle [expr {($core_y1 + $core_y2) / 2}]
-set tiers {north {} south {}}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [microns [$inst getBBox]]
-        dict lappend tiers [expr {[lindex $box 1] > $middle ? "north" : "south"}] $box
-    }
-}
+source flow/columns.tcl
 set mouths {}
-dict for {tier macros} $tiers {
-    set west_x $core_x1
-    set west_edge ""
-    foreach macro [concat [lsort -real -index 0 $macros] [list [list $core_x2 {} {} {}]]] {
-        lassign $macro x1 y1 x2 y2
-        set edge [expr {$tier eq "north" ? $y1 : $y2}]
-        set edges [lmap value [list $west_edge $edge] {expr {$value eq "" ? [continue] : $value}}]
-        if {$x1 - $west_x > 2 * $macro_halo + 1.0} {
-            set mouth_y [expr {$tier eq "north" ? [tcl::mathfunc::max {*}$edges] : [tcl::mathfunc::min {*}$edges]}]
-            lappend mouths [list $west_x [expr {$mouth_y - $spare_mouth_depth}] \
-                $x1 [expr {$mouth_y + $spare_mouth_depth}]]
-        }
-        set west_x $x2
-        set west_edge $edge
-    }
+foreach channel [channel_mouths $block [expr {2 * $macro_halo + 1.0}]] {
+    lassign $channel tier west_x x1 mouth_y
+    lappend mouths [list $west_x [expr {$mouth_y - $spare_mouth_depth}] $x1 [expr {$mouth_y + $spare_mouth_depth}]]
 }
 
 # CLOCK TRUNK

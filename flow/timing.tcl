@@ -8,6 +8,9 @@ read_sdc constraints/fdc_$mode.sdc
 foreach corner $corners {
     read_spef -corner $corner $flow_dir/final_$corner.spef
 }
+if {$constraints_after_wires} {
+    read_sdc constraints/fdc_$mode.sdc
+}
 
 report_timing_summary final_$mode
 report_clock_tree final_$mode
