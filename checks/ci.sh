@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Runs every CI step, goes on after a failure, and ends with one summary line. The five designs build side by
+# Runs every CI step, goes on after a failure, and ends with one summary line. The six designs build side by
 # side after the shared steps, each at a pinned thread count, and a few steps that compare designs come last.
 set -u
 cd "$(dirname "$0")/.."
@@ -66,6 +66,9 @@ grade_1600() {
 low_power() {
     make CONFIG=fdc_lp THREADS="$threads" "$@"
 }
+compact() {
+    make CONFIG=fdc_compact THREADS="$threads" "$@"
+}
 
 # UNIT BENCHES
 unit_steps() {
@@ -86,6 +89,14 @@ unit_steps() {
 signoff_function() {
     step "signoff_function_$1" signoff run "signoff/$1.toml" --only lock,design,bench,coverage,mutants \
         -j 2 --out "build/ci/signoff_function_$1"
+}
+
+# The compact block names release 1.4's design description, sources and macro models, so release 1.4's function
+# run serves both, once a check has found the two configurations alike.
+signoff_function_lp_compact() {
+    step compact_same_design compact same-design
+    step compact_test_same_design compact test-same-design
+    signoff_function fdc_lp
 }
 
 # BASE AND METAL-ONLY ECO AT P = 6
@@ -198,6 +209,21 @@ low_power_steps() {
     step lp_gate_checks low_power gate-checks
 }
 
+# RELEASE 1.5 AT P = 6
+# Release 1.4's design in the chip's smaller slot, a footprint of its own, rebuilt to the bytes of its release;
+# the bump include is compared with a fresh one among the layout checks.
+compact_steps() {
+    step compact_flow_route compact final views
+    step compact_checksums compact check-checksums
+    step test_compact_checksums compact test-check-checksums
+    layout_checks compact compact
+    step compact_gate_checks compact gate-checks
+    step compact_test_check_bump_feeds compact test-check-bump-feeds
+    step compact_test_floorplan_fields compact test-floorplan-fields
+    step compact_test_channel_mouths compact test-channel-mouths
+    step compact_test_field_density compact test-field-density
+}
+
 # BENCH SWEEP
 # The block bench of the ECO'd release and of P = 8 at every pclk setting. CI takes the fastest, the release's
 # and the slowest core period, since the eight of make bench-sweep take ten minutes or more a design.
@@ -210,14 +236,16 @@ sweep_steps() {
 
 rm -f build/ci/base.built
 in_background units unit_steps
-for design in fdc_base fdc fdc_p8 fdc_1600 fdc_lp; do
+for design in fdc_base fdc fdc_p8 fdc_1600; do
     in_background "function_$design" signoff_function "$design"
 done
+in_background function_fdc_lp signoff_function_lp_compact
 in_background release release_steps
 in_background base_checks base_check_steps
 in_background derivative derivative_steps
 in_background grade grade_steps
 in_background low_power low_power_steps
+in_background compact compact_steps
 in_background sweep sweep_steps
 wait
 
@@ -233,7 +261,7 @@ step lp_check_footprint low_power check-footprint
 step lp_test_gate_checks low_power test-gate-checks
 
 for group in shared units function_fdc_base function_fdc function_fdc_p8 function_fdc_1600 function_fdc_lp release \
-    base_checks derivative grade low_power sweep across; do
+    base_checks derivative grade low_power compact sweep across; do
     cat "$log_dir/results_$group.txt" 2>/dev/null || echo "FAIL  group_$group left no results"
 done > "$log_dir/results.txt"
 cat "$log_dir/results.txt"
