@@ -347,18 +347,23 @@ test-floorplan-fields: $(SYNTH_NETLIST) $(KIT_DIR)/manifest.sum
 	@echo "the floorplan stopped on the overfull west field, as it should"
 
 # The channel mouths that the spares and the congestion report take must face the band at each stacked column:
-# without the band-side macro of the north register file column, the west channel's mouth must move.
+# with the band-side macro of the north register file column raised 20 um, the west channel's mouth must move.
 test-channel-mouths: $(FLOW_DIR)/place.odb
 	@mkdir -p $(BUILD)/tmp/mouths
 	MOUTHS_DEF=$(FLOW_DIR)/place.def $(call run_layout,tests/floorplan/mouths.tcl,$(BUILD)/tmp/mouths/placed.log)
 	grep '^mouth ' $(BUILD)/tmp/mouths/placed.log
-	grep -v 'u_split.u_reorder.u_macro ' $(FLOW_DIR)/place.def > $(BUILD)/tmp/mouths/no_split.def
-	MOUTHS_DEF=$(BUILD)/tmp/mouths/no_split.def $(call run_layout,tests/floorplan/mouths.tcl,$(BUILD)/tmp/mouths/no_split.log)
+	awk '/^ *- u_split\.u_reorder\.u_macro .* FIXED \(/ { $$8 += 20000 } { print }' $(FLOW_DIR)/place.def \
+		> $(BUILD)/tmp/mouths/split_raised.def
+	! cmp -s $(FLOW_DIR)/place.def $(BUILD)/tmp/mouths/split_raised.def
+	MOUTHS_DEF=$(BUILD)/tmp/mouths/split_raised.def \
+		$(call run_layout,tests/floorplan/mouths.tcl,$(BUILD)/tmp/mouths/split_raised.log)
 	grep '^mouth north .*u_input_window.*|.*u_fft_forward' $(BUILD)/tmp/mouths/placed.log > $(BUILD)/tmp/mouths/placed.west
-	grep '^mouth north .*u_input_window.*|.*u_fft_forward' $(BUILD)/tmp/mouths/no_split.log > $(BUILD)/tmp/mouths/no_split.west
-	! cmp -s $(BUILD)/tmp/mouths/placed.west $(BUILD)/tmp/mouths/no_split.west
+	grep '^mouth north .*u_input_window.*|.*u_fft_forward' $(BUILD)/tmp/mouths/split_raised.log \
+		> $(BUILD)/tmp/mouths/split_raised.west
+	cat $(BUILD)/tmp/mouths/placed.west $(BUILD)/tmp/mouths/split_raised.west
+	! cmp -s $(BUILD)/tmp/mouths/placed.west $(BUILD)/tmp/mouths/split_raised.west
 	! MOUTHS_DEF=$(BUILD)/tmp/mouths/missing.def $(call run_layout,tests/floorplan/mouths.tcl,$(BUILD)/tmp/mouths/missing.log)
-	@echo "the west channel's mouth moved without the register file at the band, and a missing DEF failed, as they should"
+	@echo "the west channel's mouth moved with the register file at the band, and a missing DEF failed, as they should"
 
 check-clock-tree: $(ROUTED)
 	CHECK_DEF=$(FLOW_DIR)/final.def CHECK_SPEF=$(FLOW_DIR)/final_%s.spef \
@@ -612,7 +617,7 @@ field-density: $(ROUTED)
 # A placement without its lane macros, one with a line that does not read, and a missing DEF must each fail.
 test-field-density: $(FLOW_DIR)/place.odb
 	@mkdir -p $(BUILD)/tmp/fields
-	grep -v 'u_lane.u_set_[ab].u_macro ' $(FLOW_DIR)/place.def > $(BUILD)/tmp/fields/no_lanes.def
+	grep -v '^ *- gen_lane.*u_set_[ab]\.u_macro ' $(FLOW_DIR)/place.def > $(BUILD)/tmp/fields/no_lanes.def
 	! python3 checks/field_density.py place=$(BUILD)/tmp/fields/no_lanes.def $(FIELD_LEFS) > $(BUILD)/tmp/fields/no_lanes.log
 	grep 'field-density: FAIL .* no lane macro' $(BUILD)/tmp/fields/no_lanes.log
 	awk '!done && /^ *- .* \+ PLACED/ { sub(/\+ PLACED \(/, "+ PLACED ("); sub(/ \) /, " "); done = 1 } { print }' \
