@@ -12,6 +12,10 @@ set east_channel 12.94
 set hold_buffers {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # A shared hold cell pads only the loads that need it; the others move ahead of it.
 set hold_unshare 1
+# Layout holds every slew 10% below the cells' 320 ps: sign-off read 333.5 and 322.9 ps at two hold cells of
+# the first routed block, which the flow read under the limit or did not see, since the ECO's new nets carry
+# no extracted wires in its session.
+set max_slew_ps 288
 
 # ECO
 # The routed block goes through the ECO stage. Hold at the ports is repaired there first in a session of each

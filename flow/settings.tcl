@@ -75,6 +75,7 @@ set spare_trunk_clearance 3.5         ;# um either side of the trunk's path, 0 f
 # sign-off reads its parasitics first: on the compact block the sample inputs' hold at TT read 9.6 ps better in
 # the flow than in sign-off, and equal once the constraints were read again over sign-off's parasitics.
 set constraints_after_wires 0         ;# 1: every session reads the constraints again once its wires are in
+set max_slew_ps ""                    ;# ps, a slew limit for every pin in layout below the cells' 320 ps, or none
 
 # CORNERS
 set corners {SS FF}                   ;# timed and repaired together from the tree on
@@ -149,10 +150,14 @@ proc read_corners {} {
     }
 }
 
-# Layout keeps scan_en free, so that shift paths get their hold repair; sign-off holds it in each mode.
+# Layout keeps scan_en free, so that shift paths get their hold repair; sign-off holds it in each mode. A
+# configuration may hold the slew of every pin below the cells' own limit (max_slew_ps).
 proc read_constraints {} {
     read_sdc constraints/fdc_func.sdc
     unset_case_analysis [get_ports scan_en]
+    if {$::max_slew_ps ne ""} {
+        set_max_transition $::max_slew_ps [current_design]
+    }
 }
 
 # The constraints again, where the configuration reads them over the wires: the ports then count from the
@@ -261,6 +266,12 @@ proc unshare_hold_cells {margin} {
         if {[llength $in] != 1 || [llength $out] != 1} {
             continue
         }
+        # A port's own buffer, which the repair may have resized to a hold buffer, keeps every load: a load
+        # moved ahead of it would meet the port with no buffer between.
+        set input_net [[sta::sta_to_db_pin $in] getNet]
+        if {$input_net eq "NULL" || [llength [$input_net getBTerms]] > 0} {
+            continue
+        }
         set loads [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"]
         if {[llength $loads] < 2} {
             continue
@@ -274,7 +285,6 @@ proc unshare_hold_cells {margin} {
         if {![llength $free]} {
             continue
         }
-        set input_net [[sta::sta_to_db_pin $in] getNet]
         foreach load $free {
             set iterm [sta::sta_to_db_pin $load]
             $iterm disconnect
