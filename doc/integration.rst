@@ -224,6 +224,7 @@ Release 1.2, P = 6          262.5 mW         229.7 mW         2.38% and 2.61%
 Release 1.2, P = 8          300.9 mW         261.4 mW         2.65% and 2.97%
 Release 1.3, 1.6 GHz grade  303.6 mW         263.4 mW         2.64% and 2.48%
 Release 1.4, P = 6          222.4 mW         153.0 mW         2.28% and 2.50%
+Release 1.5, P = 6          227.2 mW         154.8 mW         1.64% and 2.06%
 ==========================  ===============  ===============  ===============
 
 Until run 038 these notes gave 230.7 mW for release 1.2 and 264.9 mW for
@@ -358,6 +359,49 @@ differ:
 * The layout is new, so the clock insertion delay (343.4 ps at SS), the scan
   chains' order and the hold padding are not release 1.2's. The chip
   balances ``clk`` to the block it carries.
+
+Release 1.5
+-----------
+
+Release 1.5 is release 1.4's block in a smaller outline, built by ``make
+CONFIG=fdc_compact`` into ``build/compact/`` and handed off from
+``build/compact/handoff/`` with the same file names and views. Its function,
+ports, registers, cycle behaviour, resets, start-up, clock, port budgets and
+power in operation (227.2 mW) follow release 1.4. It is a different
+footprint: its outline, pin positions, supply straps and bump map are its
+own, and a chip drawn for release 1.2 or 1.4 does not take it in their
+place.
+
+=========================  ===================================  ===================================
+Footprint                  Release 1.4 (and 1.2)                Release 1.5
+=========================  ===================================  ===================================
+Die                        342.576 x 214.110 um, 73,349 um2     323.136 x 201.960 um, 65,260.5 um2
+Core, from the die's       3.024 um west and east, 3.240 um     the same margins
+edges                      south and north
+Sample inputs, north       21 pins on M5, x = 37.2 to 79.3 um   21 pins on M5, x = 24.0 to 108.5 um
+Correction outputs, south  21 pins on M5, x = 35.0 to 43.6 um   21 pins on M5, x = 23.6 to 26.9 um
+APB, west                  88 pins on M4, y = 47.2 to 166.9 um  88 pins on M4, y = 47.2 to 154.7 um
+``pclk``, ``presetn``      west, y = 120.6 and 53.2 um          west, y = 112.8 and 73.5 um
+Test pins, west            y = 6.1 to 45.2 um                   y = 6.1 to 45.2 um
+``clk``, ``rst_n``         south, x = 4.0 and 10.2 um           south, x = 4.0 and 7.1 um
+M9 straps, 1.6 um          42 VDD from x = 9.024 um, 42 VSS     39 VDD from x = 9.024 um, 40 VSS
+                           from 5.024 um, 8 um pitch each       from 5.024 um, 8 um pitch each
+Bumps                      28 VDD, 24 VSS                       24 VDD, 24 VSS
+Worst drop in operation    2.28% VDD, 2.50% VSS (run 042)       1.64% VDD, 2.06% VSS (run 046)
+=========================  ===================================  ===================================
+
+Pin positions are the centres of the pins from the die's southwest corner;
+every pin's exact place is in the abstract (``fdc.lef``). The bump rows keep
+their 50 um pitch from y = 25 um, so all four rows fit the 201.96 um die;
+the last row lies 23.7 um below the core's top, and the four positions that
+the narrower die loses are VDD, so the east-most VDD column stands 48 um
+from the east edge. The feed points that sign-off took are in
+``signoff/fdc_compact_bumps.toml``, generated from the routed DEF. The worst
+drop lies at the inverse FFT's delay-line register file (81.3, 17.4 um) on
+VSS and at a clock buffer (250.2, 76.4 um) on VDD.
+
+The layout is new, so the clock insertion delay (334.3 ps at SS), the scan
+chains' order and the hold padding are not release 1.4's.
 
 Not run
 -------

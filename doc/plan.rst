@@ -1281,3 +1281,132 @@ The design description reads release 1.2's patched copy in
 window and the goal of at most 236.2 mW, and the configuration sets no
 window of its own. The outline and pins come from ``flow/footprint_p6.tcl``
 and the feed points from ``signoff/fdc_bumps.toml``, as for the grade.
+
+Release 1.5: area recovery at P = 6
+------------------------------------
+
+Release 1.5 is release 1.4's block (its RTL with the read-to-clear patch and
+``FDC_MACRO_GATES``, P = 6, 24 macros, 714 ps, latency 640 cycles, one
+sample per cycle, at most 236.2 mW in streaming operation, every target of
+``fdc_lp``) in the chip's smaller slot for it: 70% utilization of the
+synthesized cell and macro area instead of 62%. It is a new footprint, with
+its own LEF, pins, grid and bump map; the pins keep their edges.
+
+Outline
+^^^^^^^
+
+=====================================  ====================  ==========================================
+Quantity                               Value                 From
+=====================================  ====================  ==========================================
+Synthesized cells and macros           11,469 + 31,865 um2   release 1.4's netlist, which this one equals
+Core at 70%                            61,906 um2            43,334 / 0.70
+Margins, die to core                   3.024 um, 3.240 um    56 sites, 12 rows
+Core                                   317.088 x 195.480 um  5,872 sites by 724 rows, 61,984 um2
+Die                                    323.136 x 201.960 um  65,260.5 um2, 1.6 to 1, 89.0% of 73,349 um2
+Utilization, the plan's measure        69.9%                 43,334 / 61,984
+=====================================  ====================  ==========================================
+
+The configuration fixes the die (``die_size`` in ``flow/fdc_compact.tcl``),
+as the grade fixes release 1.2's, rather than sizing it again from a netlist
+that may move by a row.
+
+Tiers, fields and channels
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both tiers of 84 um macros keep their 2 um halos, so they take 172.0 um of
+the core's height and the middle band falls to 23.48 um (release 1.4:
+35.6 um). Each tier runs west to east as below (``channel_rule stacked``;
+the floorplan prints these widths).
+
+==========================  =========  ==============================================================
+Part of a tier              Width      Holds
+==========================  =========  ==============================================================
+Edge                        2.00 um    a halo
+Window column               16.72 um   north: the input window's two 256x64, south: the output buffer's
+                                       two, one above the other, pins east
+West channel                55.43 um   the west field's logic: FFTs, window, reorders, control
+Register file column        8.36 um    north: forward FFT delay line and split reorder, south: inverse
+                                       FFT delay line and merge reorder, pins west
+Gap                         4.00 um    two halos
+East field                  230.58 um  three lane pairs and the bank pair, four channels of 12.94 um,
+                                       backs of 4 um: release 1.2's width and channels
+==========================  =========  ==============================================================
+
+The west field is 86.51 um wide (release 1.4: 105.95 um). The two macros of
+a column stand one row (0.27 um) apart: abutting, the router could not keep
+M4 spacing between the pin 48 nm from one macro's end and the other macro
+(two markers on the first route, run 043). Sharing the channels by pins, as
+at P = 8, would give the width that stacking saves to the east and leave the
+west field about 140% full, so it is not used.
+
+The floorplan prints each field's free rows (its rows less the taps)
+against the synthesized area of the units that it holds, and stops where a
+field would be more than 70% full (``field_limit``; ``make
+test-floorplan-fields`` counts two lanes in the west and sees it stop):
+
+=======  ==========  ===================================  ==============  ======
+Field    Free rows   Units                                Synthesized     Full
+=======  ==========  ===================================  ==============  ======
+West     11,328 um2  FFTs, window, output buffer,         7,088 um2       62.6%
+                     reorders, schedule, control
+East     11,240 um2  lanes, banks, bin adder, the rest    4,381 um2       39.0%
+=======  ==========  ===================================  ==============  ======
+
+The spare clusters and the channel congestion report find a channel's mouth
+by its neighbouring macros; they count a stacked column as one box, whose
+edge toward the band is the mouth (``flow/columns.tcl``; ``make
+test-channel-mouths`` raises the band-side register file and sees the west
+channel's mouth move).
+
+Ports against sign-off
+^^^^^^^^^^^^^^^^^^^^^^
+
+The constraints put each port's budget on the register nearest the mean
+clock arrival, chosen when they are read. The flow read them before any
+wires and repaired hold in one session of SS and FF, where sign-off reads
+its own parasitics first and times one corner a session, TT included. The
+compact flow reads the constraints again once a session's wires are in, and
+its ECO stage first repairs the hold of the ports in a session of each of
+SS, TT and FF, in both modes, with holds between registers left out there
+(``eco_port_corners``); the ECO stage then repairs the rest with both
+corners and routes the changed nets once. ``make port-timing`` reads each
+group of ports one corner a session, and ``make port-table`` sets that
+beside a sign-off run.
+
+Hold padding and setup
+^^^^^^^^^^^^^^^^^^^^^^
+
+A hold cell that drives several loads delays every one of them. After each
+hold repair the compact flow moves each load whose hold slack, less the
+cell's least delay, stays at the margin ahead of the cell, and the repair
+that follows pads any branch that the move left short (``hold_unshare``).
+A port's own buffer keeps its loads. ``make hold-padding`` counts the hold
+cells on the worst paths of the ends within 30 ps of the worst setup.
+
+Clock and grid
+^^^^^^^^^^^^^^
+
+The tap moves with the die's centre. The gated macro pins are hung and
+sized as in release 1.4. Insertion and skew are judged against 380 and 60 ps
+on the routed, extracted block; at the tree stage, on placement estimates,
+they are compared with release 1.4's 383.9 and 48.0 ps. The mesh and the
+register files' grid keep release 1.2's pitches and widths. The chip's bump
+rows keep their 50 um pitch from 25 um, so four rows fit the 201.96 um die
+and the four positions lost are VDD: 24 VDD and 24 VSS bumps, the east-most
+VDD column 48 um from the east edge, the last row 23.7 um below the core's
+top.
+
+Names
+^^^^^
+
+==================  ======================================================
+Item                Name
+==================  ======================================================
+Configuration       ``signoff/fdc_compact.toml``
+Locked limits       ``signoff/fdc_compact.limits.toml``
+Design description  ``design_lp.json`` (release 1.4's)
+Build folder        ``build/compact``
+Layout settings     ``flow/fdc_compact.tcl``
+Feed points         ``signoff/fdc_compact_bumps.toml``, from the routed DEF
+Top module          ``fdc``
+==================  ======================================================

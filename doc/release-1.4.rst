@@ -33,7 +33,38 @@ same commit
 The power goal of at most 236.2 mW over four whole frames of streaming
 stands in the locked limits, and sign-off's ``goals`` check reads 222.4 mW.
 Setup is +45.4 ps at SS, hold +11.4 ps at FF, the static drop 2.28% on VDD
-and 2.50% on VSS. The README's targets table has every figure with its run.
+and 2.50% on VSS. The targets below give every figure with its run.
+
+Targets
+-------
+
+==================================  ==================  ==============================  ===  =======
+Target                              Specification       Measured                        Run  Commit
+==================================  ==================  ==============================  ===  =======
+Power in operation                  at most 236.2 mW    222.4 mW (release 1.2: 262.5)   042  089dfa2
+Throughput                          1 sample per cycle  1.0, 87.5 MS/s a channel        042  089dfa2
+Latency, RTL and routed netlist     at most 640 cycles  640 cycles, 457 ns              042  089dfa2
+Setup at SS, 714 ps, 5% OCV         slack >= 0          +45.4 ps                        042  089dfa2
+Hold at SS, TT and FF, both modes   slack >= 0          +11.4 ps (FF)                   042  089dfa2
+Clock insertion delay at SS         at most 380 ps      343.4 ps                        042  089dfa2
+Clock skew at SS                    at most 60 ps       52.8 ps                         042  089dfa2
+Port registers from the mean clock  at most 35.7 ps     24.7 ps                         042  089dfa2
+Clock-gating checks of macro gates  slack >= 0          +80.1 ps setup (SS)             042  089dfa2
+Static IR drop per rail, operation  at most 3%          2.28% (VDD), 2.50% (VSS)        042  089dfa2
+Standby power, kernel loading       no limit            153.0 mW (release 1.2: 229.7)   042  089dfa2
+Die area, release 1.2's outline     at most 73,350 um2  73,349 um2                      042  089dfa2
+Footprint against release 1.2       equal               equal                           042  089dfa2
+SLVT share                          at most 35%         4.2%                            042  089dfa2
+Spare cells                         1 to 2% of cells    1,391 (1.5%)                    042  089dfa2
+SRAM macros, no 2048x39             24                  24, none                        042  089dfa2
+Window and output high-water        at most 128         121 and 78                      042  089dfa2
+Router markers and DRC              none                0 and 0                         042  089dfa2
+Coverage, lines and branches        90%                 99.0% and 98.2%                 042  089dfa2
+Mutants caught, all and control     85% and 70%         90% and 90%                     042  089dfa2
+Sign-off, and release sign-off      SIGNOFF PASS        SIGNOFF PASS, SIGNOFF PASS      042  089dfa2
+==================================  ==================  ==============================  ===  =======
+
+Insertion and skew are the project's own measure over every clock sink.
 
 What changed
 ------------

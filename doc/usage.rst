@@ -10,15 +10,16 @@ Designs
 Each design has a sign-off configuration ``signoff/NAME.toml``, which names
 its design description, its build folder and its limits.
 
-==============  ======================  ================  ==============================================
-Configuration   Design description      Build folder      Design
-==============  ======================  ================  ==============================================
-``fdc_lp``      ``design_lp.json``      ``build/lp``      Release 1.4, P = 6 with gated macros
-``fdc_1600``    ``design_1600.json``    ``build/1600``    Release 1.3, the 1.6 GHz grade
-``fdc``         ``design_eco.json``     ``build/eco``     Release 1.2, P = 6, metal-only ECO of the base
-``fdc_p8``      ``design_p8.json``      ``build/p8``      Release 1.2, P = 8
-``fdc_base``    ``design.json``         ``build/base``    Base of release 1.2 at P = 6
-==============  ======================  ================  ==============================================
+===============  ======================  ==================  ==============================================
+Configuration    Design description      Build folder        Design
+===============  ======================  ==================  ==============================================
+``fdc_compact``  ``design_lp.json``      ``build/compact``   Release 1.5, release 1.4 in the chip's slot
+``fdc_lp``       ``design_lp.json``      ``build/lp``        Release 1.4, P = 6 with gated macros
+``fdc_1600``     ``design_1600.json``    ``build/1600``      Release 1.3, the 1.6 GHz grade
+``fdc``          ``design_eco.json``     ``build/eco``       Release 1.2, P = 6, metal-only ECO of the base
+``fdc_p8``       ``design_p8.json``      ``build/p8``        Release 1.2, P = 8
+``fdc_base``     ``design.json``         ``build/base``      Base of release 1.2 at P = 6
+===============  ======================  ==================  ==============================================
 
 ``make CONFIG=NAME`` builds a design with its hand-off views in
 ``build/.../handoff/``, and ``make`` alone builds ``fdc``, with the base in
@@ -31,14 +32,18 @@ core period to the constraints (``FDC_CLK_PERIOD_PS`` of its ``func``
 mode). A design's own layout settings are in ``flow/NAME.tcl``. The grade
 and release 1.4 take their die and pins from ``flow/footprint_p6.tcl``
 (``make footprint`` writes it from release 1.2's routed block) and the feed
-points from ``signoff/fdc_bumps.toml``.
+points from ``signoff/fdc_bumps.toml``. The compact block fixes its own die
+(``die_size``), places its pins by the edge rules and has feed points of
+its own, ``signoff/fdc_compact_bumps.toml``, from its routed block.
 
 Stages
 ------
 
 The normal flow has the stages ``kit``, ``synth``, ``floorplan``, ``pdn``,
 ``scan``, ``place`` (with the spares), ``cts``, ``route``, ``final`` and
-``views``, and ``eco`` for timing repair on a routed block. A stage runs
+``views``, and ``eco`` for timing repair on a routed block; for the compact
+block ``eco`` first repairs the ports' hold in a session of each corner
+(``flow/eco_ports.tcl``). A stage runs
 again when the content of its inputs changes. The metal-only change of
 release 1.2 has ``eco-cones``, ``eco-map`` (which rewrites
 ``eco/read_clear.eco``) and ``metal-eco``, which reads the base's routed
@@ -78,20 +83,34 @@ Sign-off and reports
   ``BENCH_SWEEP_PCLK`` take shorter lists). The bench takes ``+period_ns``,
   ``+pclk_ns``, ``+pclk_ppm`` and ``+pclk_phase_ns``.
 * ``make channel-congestion`` and ``make kernel-read`` report the channels'
-  global-route use and the kernel-read slack.
+  and the band's global-route use (of the tree's database, or of
+  ``CONGESTION_STAGE=place``) and the kernel-read slack; ``make
+  path-classes`` the worst setup by class on the placed block and on global
+  routes; ``make field-density`` utilization and each field's density after
+  each stage.
+* ``make port-timing`` reads each group of ports one corner a session and
+  the flow's corners together, and ``make port-table`` sets it beside a
+  sign-off run (``PORT_SIGNOFF``), failing where a hold slack differs by
+  more than 3 ps.
+* ``make same-design`` checks that two configurations name the same design
+  description and macro models (``SAME_DESIGN_AS``, release 1.4's by
+  default).
 
 CI
 --
 
 ``make ci`` (``checks/ci.sh``) runs the model check, applies the
 read-to-clear patch, checks the lock of the limits and the power report on
-broken inputs, then builds the five designs side by side at ``THREADS``
+broken inputs, then builds the six designs side by side at ``THREADS``
 threads each (4 unless set). Each goes through detailed routing, GDS and
 views, its checksums, early sign-off, the project's own checks (most also on
 a bad input), the model comparison and sign-off's lock, design, bench,
 coverage and mutant groups. The ECO'd release adds the cone comparison, the
 metal-only ECO and sign-off's frozen check, and release 1.4 the clock-gating
-checks of its macro gates. The unit testbenches and mutant runners run
+checks of its macro gates, and the compact block those and the tests of its
+field check, channel mouths and field report. The compact block's function
+groups are release 1.4's: CI runs them once, after ``make same-design``.
+The unit testbenches and mutant runners run
 beside them, and so does the block bench of the ECO'd release and of P = 8
 at 600, 714 and 770 ps with every ``pclk`` setting. Last come the grade's
 grid drop, the footprints of the grade and of release 1.4 against release

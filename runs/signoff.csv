@@ -56,6 +56,25 @@ fdc_base,setup_slack_ns,0.055786
 fdc_base,synth_cells,77165
 fdc_base,timed_endpoints,66938
 fdc_base,wire_length_um,614814
+fdc_compact,bench_latency_cycles,640
+fdc_compact,bench_output_high_water,78
+fdc_compact,bench_power_window_end_ns,99112.7
+fdc_compact,bench_power_window_start_ns,96188.2
+fdc_compact,bench_throughput_samples_per_cycle,1
+fdc_compact,bench_window_high_water,121
+fdc_compact,cell_area_um2,13938.7
+fdc_compact,core_area_um2,61984.4
+fdc_compact,die_area_um2,65260.5
+fdc_compact,excepted_endpoints,304
+fdc_compact,exceptions,12
+fdc_compact,hold_slack_ns,0.012395
+fdc_compact,max_delays_ns,10.714
+fdc_compact,period_ns,0.714
+fdc_compact,power_mw,227.178
+fdc_compact,setup_slack_ns,0.048113
+fdc_compact,synth_cells,77208
+fdc_compact,timed_endpoints,66978
+fdc_compact,wire_length_um,678304
 fdc_lp,bench_latency_cycles,640
 fdc_lp,bench_output_high_water,78
 fdc_lp,bench_power_window_end_ns,99112.7
