@@ -268,3 +268,41 @@ rest of P1 with the release 1.4 layout.
      - Medium
      - The grade's netlist, DEF and GDS checksums from its signed-off build, checked in CI before any shared file changes.
      - ``runs/fdc_1600.sha256`` from a clean build of 9973fd2; a clean build of fb4fa23 gave the same bytes (run 038). CI runs ``check-checksums`` and ``test-check-checksums`` (which fails on an altered DEF) for the grade as for the base, the ECO'd release and P = 8
+
+Review of the release 1.5 plan
+------------------------------
+
+The plan for release 1.5, which lays release 1.4's block out in the chip's
+smaller slot, was read against the floorplan script, the flow's port
+timing, the clock-tree checks and CI before any run. Runs 043 to 047 answer
+A1 to A4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - A1
+     - Channels shared by pins, as at P = 8, give the width that stacking saves to the east: the west field falls to about 53 um with about 5,200 um2 of rows for 7,305 um2 of west logic, about 140% full, and the FFT and control cells spill into the band; the twiddle paths stretch and the route stalls.
+     - High
+     - The east field keeps release 1.2's 230.6 um and 12.94 um channels, the west field takes the rest and stacks its pairs; the floorplan prints each field's rows against its units' area and stops above 70%.
+     - Run 043: the west field 86.51 um wide, 11,328 um2 of free rows for 7,088 um2 of its units' synthesized cells (62.6%), the east 39.0%; ``make test-floorplan-fields`` counts two lanes in the west and sees the floorplan stop. Placed density west 61.0% and east 55.2% (release 1.4: 47.3% and 38.8%); at placement the FFT twiddle and delay-line classes keep +25.9 ps or more (release 1.4: +36.7 ps or more), the bin adder +47.8 ps (+55.6 ps), the kernel read +158.1 ps (+134.6 ps); setup met on global routes; the bank channels 81% to 87% at the mouth. Routed clean with the columns' macros one row apart, after two markers with them abutting
+   * - A2
+     - Dropping the 25 ps input-hold margin repeats run 041: the flow repairs hold in one session over SS and FF with one reference pin for both and never times TT.
+     - High
+     - Repair against sign-off's reference at each corner, TT included, a session per corner; the margin stays until the flow reads the ports within 3 ps of sign-off at every corner.
+     - Run 044: the ECO stage repairs the ports' hold in a session of SS, TT and FF each. Beside sign-off, the flow first read the sample inputs' hold at TT 9.6 ps better: the constraints choose the reference pin when read, and the flow read them before any wires; read again over sign-off's parasitics the path gave sign-off's +26.2 ps exactly, and the compact flow now reads them over its wires. The rest, up to 6 ps on the inputs, comes from the two extractions, so the 25 ps margin stays at the ports. ``make port-table`` on the signed-off block (run 046): the inputs' hold within 3 ps of sign-off at every corner and mode but the sample inputs at FF (+3.4 ps, flow better), the outputs' 4.7 to 20.5 ps worse in the flow than in sign-off, so the margin stays, with its cause written down. Sign-off's slack group passes (run 046, hold +12.4 ps at FF). Hold cells on the paths within 30 ps of the worst setup: release 1.4 118, 4 of them shared; the compact block 35, none shared
+   * - A3
+     - The tree stage was judged against 380 ps, which release 1.4's own tree fails on placement estimates (383.9 ps against 343.4 ps routed), and the drivers of the macro clock pins see 130.1 ps of slew against the tree's 50 ps.
+     - Medium
+     - 380 and 60 ps judged on the routed, extracted block; the tree stage compared with release 1.4's 383.9 and 48.0 ps; 50 ps at sinks and macro pins; the drivers' input slew reported.
+     - Run 046: routed 334.3 ps of insertion and 43.8 ps of skew at SS (release 1.4: 343.4 and 52.8 ps); at the tree stage, on placement estimates, 379.5 and 48.4 ps (release 1.4: 383.9 and 48.0 ps), with 89.6 ps into the macro pins' drivers (130.1 ps); at most 42.8 ps of slew at every sink and macro pin over SS and FF, and 72.4 ps into the cells that drive the macro pins (release 1.4: 123.2 ps routed). The tree stage hangs and sizes the gated macro pins as in release 1.4 (``cts: 20 gated macro pins hung on the register tree, 16 of them one level up``); the gating checks pass in both modes at SS and FF after placement, the tree and the route (``make gate-checks``; worst setup +37.8, +108.5 and +109.9 ps at SS, worst hold +71.7, +88.5 and +86.8 ps at FF), and sign-off's slack group at SS, TT and FF
+   * - A4
+     - A sixth design pushes CI past 30 minutes: five designs needed two regroupings to reach 28.9 minutes.
+     - Medium
+     - The compact configuration names release 1.4's design description, and CI runs the shared sign-off function groups once for both after checking that.
+     - ``make same-design`` and its test, which fails on a configuration naming another description and on one naming another model, run ahead of release 1.4's function groups in CI. Run 047: a clean clone of 5a0c226 with an empty HOME passed all 157 steps in 35.1 minutes alone, under the 40-minute limit and over the 30-minute aim, with no check of any design dropped; eight groups take 29 to 32 minutes side by side on the full machine

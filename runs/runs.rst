@@ -59,14 +59,15 @@ Run  Stage reached    WNS SS     TNS       Hold FF       Overflow  DRC  Area um2
 044  1.5 slack group  +40.2 ps   0         +12.4 ps                0               71d4059
 045  1.5 sign-off     +40.2 ps   0         +12.3 ps                0    45,577     ab925a2
 046  1.5 clean        +48.1 ps   0         +12.4 ps      4         0    45,804     d757984
+047  CI, 6 designs                                                                  5a0c226
 ===  ===============  =========  ========  ============  ========  ===  =========  ===========
 
 Runs 043 to 046 are release 1.5, release 1.4's block in the chip's smaller
 slot: the floorplan judged at placement and global route and the first two
 routes (043, the second shown), the ports' hold against sign-off's slack
 group and the hold cells on setup paths (044, sign-off's figures shown), the
-first whole sign-off, which failed on two slews and a port buffer (045), and
-the sign-off from a clean checkout (046). Overflow counts gcell edges over
+first whole sign-off, which failed on two slews and a port buffer (045), the
+sign-off from a clean checkout (046) and CI with six designs (047). Overflow counts gcell edges over
 the capacity that the global router keeps after holding back 20%; none was
 over its real tracks.
 Runs 039 to 042 are release 1.4, the P = 6 block with its idle macros

@@ -1,0 +1,50 @@
+047: CI with six designs
+========================
+
+``.ci/run`` on a clean clone of commit 5a0c226 (the code and checksums of
+run 046) with an empty HOME, ``THREADS=4``, alone on the machine (15 cores,
+47 GB).
+
+Result
+------
+
+.. code-block:: text
+
+   steps that failed:
+   157 passed, 0 failed
+
+35.1 minutes from start to end, against an aim of 30 and a limit of 40
+(run 042 with five designs: 132 steps in 28.9 minutes).
+
+=========================================  ==========  ================
+Group                                      Steps       Time, summed
+=========================================  ==========  ================
+Sign-off function run, P = 8               1           1,913 s
+Base and metal-only ECO (release)          21          1,910 s
+P = 8 layout and checks                    17          1,856 s
+Release 1.4 and 1.5 function run           3           1,854 s
+Compact block (release 1.5)                23          1,850 s
+Release 1.4 layout and checks              19          1,818 s
+Every other group                                      1,771 s at most
+=========================================  ==========  ================
+
+The compact block's group: its flow through detailed routing and views in
+1,096 s, checksums and their test, early sign-off (378 s), the route gate,
+both floorplan checks, the 2048x39 check, the clock tree, SLVT, the bump
+include against a fresh one and its test, spares and their distance, scan
+shift, the four-state starts, equivalence, the models against flat timing,
+the gating checks and the tests of the field check, the channel mouths and
+the field report. Release 1.4's function group first ran ``make
+same-design`` and its test (3 and 5 s) and then release 1.4's function run,
+which serves both configurations. All six designs rebuilt to their
+checksum files.
+
+Why 35 minutes
+--------------
+
+Every group runs from the start, and eight of them take 29 to 32 minutes
+side by side: five sign-off function runs, most of each in its mutant runs,
+and the layouts of the base, P = 8, release 1.4 and the compact block. The
+sixth design adds a layout and its checks to a machine that the five
+already kept busy, so each group stretched; no regrouping shortens a
+machine that is full. No check of any design was dropped.
