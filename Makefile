@@ -697,13 +697,14 @@ test-port-table:
 # MACRO GATES
 # Clock-gating setup and hold at the gates that drive macro clock pins, one session a stage, mode and corner
 GATE_STAGES ?= place cts final
+GATE_CORNERS ?= SS TT FF
 .PHONY: gate-checks
 gate-checks: $(addprefix $(FLOW_DIR)/,$(addsuffix .odb,$(GATE_STAGES)))
-	for stage in $(GATE_STAGES); do for mode in func shift; do for corner in SS FF; do \
+	for stage in $(GATE_STAGES); do for mode in func shift; do for corner in $(GATE_CORNERS); do \
 		GATE_STAGE=$$stage TIMING_MODE=$$mode GATE_CORNER=$$corner \
 			$(call run_layout,flow/gate_checks.tcl,$(REPORT_DIR)/gate_checks_$${stage}_$${mode}_$$corner.log) || exit 1; \
 	done; done; done
-	@cat $(foreach stage,$(GATE_STAGES),$(foreach mode,func shift,$(foreach corner,SS FF,\
+	@cat $(foreach stage,$(GATE_STAGES),$(foreach mode,func shift,$(foreach corner,$(GATE_CORNERS),\
 		$(REPORT_DIR)/gate_checks_$(stage)_$(mode)_$(corner).rpt)))
 
 # Release 1.2's routed block, whose macros have no gates, must fail the check.

@@ -300,7 +300,7 @@ A1 to A4.
      - The tree stage was judged against 380 ps, which release 1.4's own tree fails on placement estimates (383.9 ps against 343.4 ps routed), and the drivers of the macro clock pins see 130.1 ps of slew against the tree's 50 ps.
      - Medium
      - 380 and 60 ps judged on the routed, extracted block; the tree stage compared with release 1.4's 383.9 and 48.0 ps; 50 ps at sinks and macro pins; the drivers' input slew reported.
-     - Run 046: routed 334.3 ps of insertion and 43.8 ps of skew at SS (release 1.4: 343.4 and 52.8 ps); at the tree stage, on placement estimates, 379.5 and 48.4 ps (release 1.4: 383.9 and 48.0 ps), with 89.6 ps into the macro pins' drivers (130.1 ps); at most 42.8 ps of slew at every sink and macro pin over SS and FF, and 72.4 ps into the cells that drive the macro pins (release 1.4: 123.2 ps routed). The tree stage hangs and sizes the gated macro pins as in release 1.4 (``cts: 20 gated macro pins hung on the register tree, 16 of them one level up``); the gating checks pass in both modes at SS and FF after placement, the tree and the route (``make gate-checks``; worst setup +37.8, +108.5 and +109.9 ps at SS, worst hold +71.7, +88.5 and +86.8 ps at FF), and sign-off's slack group at SS, TT and FF
+     - Run 046: routed 334.3 ps of insertion and 43.8 ps of skew at SS (release 1.4: 343.4 and 52.8 ps); at the tree stage, on placement estimates, 379.5 and 48.4 ps (release 1.4: 383.9 and 48.0 ps), with 89.6 ps into the macro pins' drivers (130.1 ps); at most 42.8 ps of slew at every sink and macro pin over SS and FF, and 72.4 ps into the cells that drive the macro pins (release 1.4: 123.2 ps routed). The tree stage hangs and sizes the gated macro pins as in release 1.4 (``cts: 20 gated macro pins hung on the register tree, 16 of them one level up``); the gating checks pass in both modes at SS, TT and FF after placement, the tree and the route (``make gate-checks``; worst setup +37.8, +108.5 and +109.9 ps at SS, worst hold +71.7, +88.5 and +86.8 ps at FF), and sign-off's slack group at SS, TT and FF
    * - A4
      - A sixth design pushes CI past 30 minutes: five designs needed two regroupings to reach 28.9 minutes.
      - Medium

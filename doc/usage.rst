@@ -63,7 +63,7 @@ Sign-off and reports
 * ``make enable-counts`` counts each macro port's clock edges and enabled
   edges in the power window on the design's RTL.
 * ``make gate-checks`` reads the clock-gating setup and hold of the macro
-  gates after placement, the tree and the route, in both modes at SS and FF,
+  gates after placement, the tree and the route, in both modes at SS, TT and FF,
   and fails on a negative slack or a block without macro gates (``make
   test-gate-checks``).
 * ``make check-clock-tree-cts`` reads insertion, skew and slew at the tree

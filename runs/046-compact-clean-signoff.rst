@@ -106,7 +106,9 @@ Route      +109.9 ps            +86.8 ps
 =========  ===================  ===================
 
 Shift mode reads more than 9.3 ns of setup at every stage, and the same
-hold.
+hold. At TT, read afterwards on the same build with the gating checks at
+every corner (``GATE_CORNERS``): setup +213.6, +246.8 and +276.7 ps and
+hold +96.2, +123.0 and +119.6 ps after placement, the tree and the route.
 
 Power by group
 --------------
