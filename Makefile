@@ -84,9 +84,11 @@ kit: $(KIT_DIR)/manifest.sum
 
 # Written whenever the release's sources or the patches change, whichever design asks
 # Designs that build side by side may write it at once, so each call has a file of its own until the move.
+# Python's byte code, which the scan scripts leave in tests/ when they first run, is no source: counted, it
+# made two designs' checks copy and patch the sources at once in the middle of a CI run (run 047).
 $(CHANGED_DIR).sum: FORCE
 	@mkdir -p $(@D)
-	@find rtl tb tests eco -type f | LC_ALL=C sort | xargs sha256sum > $@.$$$$.new; \
+	@find rtl tb tests eco -type f -not -path '*/__pycache__/*' | LC_ALL=C sort | xargs sha256sum > $@.$$$$.new; \
 		if cmp -s $@.$$$$.new $@ && test -f $(CHANGED_DIR)/applied; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 $(CHANGED_DIR)/applied: $(CHANGED_DIR).sum
 	rm -rf $(CHANGED_DIR) && mkdir -p $(CHANGED_DIR)
