@@ -26,14 +26,18 @@ proc cell_index {edges value} {
     expr {$index - 1}
 }
 
-# Vertical tracks and global-route use across one row of gcells between two x coordinates
-proc row_use {x_lo x_hi row} {
+# Tracks and global-route use across one row of gcells between two x coordinates, on the vertical layers or
+# on those given
+proc row_use {x_lo x_hi row {layers ""}} {
+    if {$layers eq ""} {
+        set layers $::vertical
+    }
     set first [cell_index $::grid_x $x_lo]
     set last [cell_index $::grid_x [expr {$x_hi - 1}]]
     set capacity 0
     set usage 0
     for {set column $first} {$column <= $last} {incr column} {
-        foreach layer $::vertical {
+        foreach layer $layers {
             incr capacity [expr {int([$::grid getCapacity $layer $column $row])}]
             incr usage [expr {int([$::grid getUsage $layer $column $row])}]
         }
@@ -89,19 +93,6 @@ set band_hi [tcl::mathfunc::min {*}[lmap box [dict get $tiers north] {lindex $bo
 set field_x [tcl::mathfunc::min {*}[lmap box [dict get $tiers north] {
     expr {[string match *u_lane* [lindex $box 4]] ? [lindex $box 0] : [continue]}}]]
 set horizontal [lmap name {M2 M4 M6} {$tech findLayer $name}]
-proc row_use_horizontal {x_lo x_hi row} {
-    set first [cell_index $::grid_x $x_lo]
-    set last [cell_index $::grid_x [expr {$x_hi - 1}]]
-    set capacity 0
-    set usage 0
-    for {set column $first} {$column <= $last} {incr column} {
-        foreach layer $::horizontal {
-            incr capacity [expr {int([$::grid getCapacity $layer $column $row])}]
-            incr usage [expr {int([$::grid getUsage $layer $column $row])}]
-        }
-    }
-    list $capacity $usage
-}
 puts $report ""
 puts $report [format "band from %.2f to %.2f um, fields split at x = %.2f um" $band_lo $band_hi $field_x]
 puts $report [format "%-8s %-8s %9s %9s %6s %9s %9s %6s" row_y_um height west_tr used use east_tr used use]
@@ -114,8 +105,8 @@ foreach y [lrange $grid_y 0 end-1] next [lrange $grid_y 1 end] {
         continue
     }
     set row [cell_index $grid_y $y]
-    lassign [row_use_horizontal [$core xMin] $split $row] west_capacity west_usage
-    lassign [row_use_horizontal $split [$core xMax] $row] east_capacity east_usage
+    lassign [row_use [$core xMin] $split $row $horizontal] west_capacity west_usage
+    lassign [row_use $split [$core xMax] $row $horizontal] east_capacity east_usage
     set west_use [expr {100.0 * $west_usage / max($west_capacity, 1)}]
     set east_use [expr {100.0 * $east_usage / max($east_capacity, 1)}]
     puts $report [format "%-8.2f %-8.2f %9d %9d %5.0f%% %9d %9d %5.0f%%" [expr {$y / $dbu}] [expr {($next - $y) / $dbu}] \

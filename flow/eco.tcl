@@ -44,13 +44,7 @@ if {$eco_port_hold_margin > 0 && [llength $eco_port_corners] == 0} {
 report_timing_summary eco_before
 
 # CELLS BEFORE
-proc cell_state {inst} {
-    list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
-}
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [cell_state $inst]
-}
+set before [cell_states $block]
 
 # REPAIR ON EXTRACTED WIRES
 remove_fillers
@@ -61,18 +55,7 @@ repair_hold_in_modes $eco_hold_margin
 
 # LEGALISE NEW AND RESIZED CELLS ONLY
 # Cells that the repair left alone are locked, so that detailed placement moves only the new and resized ones.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+legalise_changed $block $before
 
 # REROUTE TOUCHED NETS
 set touched {}

@@ -25,31 +25,14 @@ set block [ord::get_db_block]
 
 report_timing_summary eco_ports_${corner}_before
 
-proc cell_state {inst} {
-    list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
-}
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [cell_state $inst]
-}
+set before [cell_states $block]
 
 # The fill leaves no room for hold cells; the ECO stage puts it back after its route.
 remove_fillers
 # The ports keep the configuration's port margin where it is wider than the ECO's hold margin.
 repair_hold_in_modes [expr {max($eco_hold_margin, $eco_port_hold_margin)}]
 
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+legalise_changed $block $before
 
 set changed {}
 foreach inst [$block getInsts] {

@@ -307,6 +307,36 @@ proc hold_buffers_free {free} {
     }
 }
 
+# A cell's master, place and orientation, and those of every cell of a block by name, so that a repair on a
+# routed block can tell the cells that it added, resized or moved
+proc cell_state {inst} {
+    list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+
+proc cell_states {block} {
+    set states {}
+    foreach inst [$block getInsts] {
+        dict set states [$inst getName] [cell_state $inst]
+    }
+    return $states
+}
+
+# Detailed placement that moves only the cells whose state differs from before: the others are locked around it.
+proc legalise_changed {block before} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 proc hook {name} {
     set script [file join $::env(FLOW_HOOKS) $name.tcl]
     if {[file exists $script]} {
