@@ -305,4 +305,4 @@ A1 to A4.
      - A sixth design pushes CI past 30 minutes: five designs needed two regroupings to reach 28.9 minutes.
      - Medium
      - The compact configuration names release 1.4's design description, and CI runs the shared sign-off function groups once for both after checking that.
-     - ``make same-design`` and its test, which fails on a configuration naming another description and on one naming another model, run ahead of release 1.4's function groups in CI. Run 047: clean clones with an empty HOME passed all 157 steps alone in 35.1 minutes (5a0c226) and 30.5 minutes (cb56499), under the 40-minute limit and at or over the 30-minute aim, with no check of any design dropped; a clone between them failed one step on a race in the patched sources' copy, which cb56499 mends
+     - ``make same-design`` and its test, which fails on a configuration naming another description and on one naming another model, run ahead of release 1.4's function groups in CI. Run 047: clean clones with an empty HOME passed all 157 steps alone in 35.1 minutes (5a0c226), 30.5 minutes (cb56499) and 29.9 minutes (411417c), under the 40-minute limit, with no check of any design dropped; a clone between them failed one step on a race in the patched sources' copy, which cb56499 mends

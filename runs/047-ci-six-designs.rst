@@ -3,7 +3,7 @@
 
 ``.ci/run`` on clean clones with an empty HOME, ``THREADS=4``, alone on the
 machine (15 cores, 47 GB): first of commit 5a0c226 (the code and checksums
-of run 046), then of two later commits.
+of run 046), then of three later commits.
 
 First run
 ---------
@@ -58,6 +58,10 @@ longest groups summed 1,664 s (P = 8's function run), 1,640 s (release),
 1,608 s (P = 8), 1,606 s (compact) and 1,593 s (release 1.4): the same work
 as the first run, on a machine that ran it faster.
 
+A fourth clean clone, of 411417c (the ECO stage and the port sessions
+sharing their procedures for cell states and legalisation), passed all 157
+steps in 29.9 minutes alone (08:09:55 to 08:39:51).
+
 Why 30 to 35 minutes
 --------------------
 
@@ -65,5 +69,5 @@ Every group runs from the start, and eight of them take 26 to 32 minutes
 side by side: five sign-off function runs, most of each in its mutant runs,
 and the layouts of the base, P = 8, release 1.4 and the compact block. The
 sixth design adds a layout and its checks to a machine that the five
-already kept busy, so each group stretches, and the same work took 30.5
-and 35.1 minutes on two clean clones. No check of any design was dropped.
+already kept busy, so each group stretches, and the same work took 29.9 to
+35.1 minutes on the clean clones. No check of any design was dropped.

@@ -59,7 +59,7 @@ Run  Stage reached    WNS SS     TNS       Hold FF       Overflow  DRC  Area um2
 044  1.5 slack group  +40.2 ps   0         +12.4 ps                0               71d4059
 045  1.5 sign-off     +40.2 ps   0         +12.3 ps                0    45,577     ab925a2
 046  1.5 clean        +48.1 ps   0         +12.4 ps      4         0    45,804     d757984
-047  CI, 6 designs                                                                  cb56499
+047  CI, 6 designs                                                                  411417c
 ===  ===============  =========  ========  ============  ========  ===  =========  ===========
 
 Runs 043 to 046 are release 1.5, release 1.4's block in the chip's smaller
