@@ -156,7 +156,7 @@ Event                                          Time
 ``rst_n`` low to ``out_valid`` low             at most 4 ``clk`` cycles
 ``rst_n`` low to APB accesses refused          at most 3 ``pclk`` cycles
 ``rst_n`` high to APB accesses reaching core   4 ``pclk`` cycles
-``presetn`` low to APB side in reset           2 ``pclk`` edges
+``presetn`` low to APB registers reset         3 ``pclk`` edges
 Kernel clear sweep after ``rst_n`` high        256 ``clk`` cycles
 Window sweep after ``CTRL.ENABLE``             256 ``clk`` cycles
 Lock sample to first correction                1648 ``clk`` cycles

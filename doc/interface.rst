@@ -64,10 +64,10 @@ Latency of 640 cycles            457 ns      400 ns
 Tail at P = 6 (384 taps)         4.39 us     3.84 us
 ===============================  ==========  ==========
 
-``pclk`` has no fixed relation to ``clk`` in either grade. Its period may
-be any ratio of the core period, 16:1 at 1.6 GHz included, and it may drift
-against ``clk``. No register behaviour depends on the ratio, only the
-number of core cycles that an access takes. The block testbench holds to
+``pclk`` runs at 100 MHz with any phase and ratio to ``clk`` (16:1 at
+1.6 GHz included), may drift against it, and may stop while no transfer is
+in flight. No register behaviour depends on the ratio, only the number of
+core cycles that an access takes. The block testbench holds to
 this: it counts core cycles and ``pclk`` edges, and passes at core periods
 from 600 to 770 ps with ``pclk`` at 10 ns, 100 ppm either side, or exactly
 16 core periods.
@@ -87,6 +87,11 @@ windows and past spectra (256 cycles, ``STATUS.SWEEP``) and then waits for lock.
 The first cycle after the sweep with ``in_valid`` high and ``in_channel`` equal
 to 0 is the lock cycle T0, and ``STATUS.LOCKED`` is set. Samples before T0 are
 ignored.
+
+Setting ``ENABLE`` while a sweep runs (the kernel sweep after a core reset,
+or the sweep of an earlier enable or re-lock) adds no sweep, and the block
+waits for lock when that sweep ends. Writing ``CTRL`` with ``ENABLE`` = 1
+while it is set changes nothing.
 
 From T0 on, the schedule runs from a counter and never slips. In cycle t the
 due channel is c(t) = (t - T0) mod 16 and the sample index is
@@ -128,9 +133,28 @@ APB slave
 ---------
 
 The slave follows APB4. Every access is 32 bits wide at an address whose two
-low bits are zero. The slave inserts wait states while the access crosses to
-the core clock and back, about 3 to 4 ``pclk`` cycles for a register and 4 to 5
-for a kernel coefficient. ``apb_pprot`` is not used.
+low bits are zero. Every access that crosses to the core, a kernel
+coefficient included, takes 3 or 4 wait states at the rated clocks, and one
+refused for its address, its strobes or a core reset takes none.
+``apb_pprot`` is not used.
+
+The core carries out an access in one ``clk`` cycle c of the transfer,
+counted like the sample ports:
+
+===============================================================  =====================================================
+Effect                                                           Cycle
+===============================================================  =====================================================
+A read sees ``LOCKED`` set                                       From c = T0
+A clearing read returns the events of                            Cycles before c
+A read sees ``SWAP_PENDING`` clear, and ``KERNEL_DATA`` is       From c = frame start + 1,092 at P = 5 to 8, 1,091
+accepted                                                         at P = 3 and 4, 1,090 at P = 2
+A swap request is ignored                                        Where a read in c + 2 sees ``SWAP_PENDING`` set
+A swap request takes effect at once                              Where a read in c + 2 sees ``LOCKED`` clear
+A swap request while locked takes effect                         At the first frame start at or after c + 6
+Setting ``ENABLE``: the sweep covers the samples of              Cycles c + 4 to c + 259, so c + 260 is the first
+                                                                 that can lock
+Clearing ``ENABLE``: ``out_valid`` low                           From c + 7
+===============================================================  =====================================================
 
 An access completes with ``apb_pslverr`` high, changes nothing and returns zero
 when any of these holds:
@@ -144,11 +168,11 @@ when any of these holds:
 Registers
 ^^^^^^^^^
 
-======  =====================  ======  =====  ======================================================
+======  =====================  ======  =====  ============================================================
 Offset  Name                   Access  Reset  Description
-======  =====================  ======  =====  ======================================================
+======  =====================  ======  =====  ============================================================
 0x000   ``CTRL``               RW      0x0    Bit 0 ``ENABLE``
-0x004   ``COMMAND``            WO      0x0    Bit 0 ``SWAP``: write 1 to request a set swap
+0x004   ``COMMAND``            WO      0x0    Bit 0 ``SWAP``: write 1 to request a set swap, reads as zero
 0x008   ``STATUS``             RO/W1C  0x0    Status and sticky flags, below
 0x00C   ``PARTITIONS``         RO      P      Bits 3:0 the number of lanes P
 0x010   ``KERNEL_ADDRESS``     RW      0x0    Bits 12:0 {lane[2:0], channel[3:0], bin[5:0]}
@@ -159,14 +183,15 @@ Offset  Name                   Access  Reset  Description
 0x024   ``SWAPS_IGNORED``      RC/WC   0x0    Bits 15:0 swap requests ignored while one was pending
 0x028   ``WINDOW_HIGH_WATER``  RO/WC   0x0    Bits 7:0 the most samples of one channel held in the input window
 0x02C   ``OUTPUT_HIGH_WATER``  RO/WC   0x0    Bits 7:0 the most samples of one channel held in the output buffer
-======  =====================  ======  =====  ======================================================
+======  =====================  ======  =====  ============================================================
 
 An RC/WC register is cleared by a read, which returns the count from before
 the clear, and by a write of any value. An RO/WC register is cleared by a
 write of any value and left as it is by a read. An event in the ``clk``
 cycle of a counter's clear, by read or by write, is counted after the clear,
 so the counter then holds 1. A refused access clears nothing. The counters
-stop at 0xFFFF. Unused bits read as zero.
+stop at 0xFFFF. Unused bits read as zero. A high-water mark cleared while
+the block is not locked reads 0 until the block locks again.
 
 Releases 1.0 and 1.1 clear the counters by a write only, and there the clear
 wins over an event in the same cycle.
@@ -206,7 +231,7 @@ Set swap
 A write of 1 to ``COMMAND.SWAP`` swaps the kernel sets:
 
 * While the block is not locked, the swap takes effect at once and ``SWAP_PENDING`` is never seen set.
-* While locked, ``SWAP_PENDING`` is set. The swap takes effect at the next frame start, a frame being 1024 cycles from T0. Every block whose first sample comes at or after that frame start uses the new set, and every earlier block the old set. ``SWAP_PENDING`` clears when the last product of the old set has left the bin adder, 1,094 cycles after that frame start at P = 6 (1,093 at P = 3 and 4, 1,092 at P = 2).
+* While locked, ``SWAP_PENDING`` is set. The swap takes effect at the next frame start, a frame being 1024 cycles from T0. Every block whose first sample comes at or after that frame start uses the new set, and every earlier block the old set. ``SWAP_PENDING`` clears when the last product of the old set has left the bin adder, and a read sees it clear from c = frame start + 1,092 at P = 5 to 8 (1,091 at P = 3 and 4, 1,090 at P = 2), with c counted as in APB slave.
 * A request while ``SWAP_PENDING`` is set is ignored, counted in ``SWAPS_IGNORED``, and sets ``STATUS.SWAP_IGNORED``.
 * When the block stops while a swap is pending (disable or re-lock), the swap completes at once.
 
@@ -235,10 +260,10 @@ Core reset alone (``rst_n``):
 
 APB reset alone (``presetn``):
 
-* The APB side enters reset on the second ``pclk`` edge after ``presetn`` falls and returns to idle. An access that the core side has captured by then is carried out in full, and one that it has not is dropped, so a register takes either its old or its new value.
+* The APB side's registers take their reset values on the third ``pclk`` edge after ``presetn`` falls, and the side returns to idle. An access that the core side has captured by then is carried out in full, and one that it has not is dropped, so a register takes either its old or its new value.
 * A counter read that the core has carried out has cleared the count even when the reset drops its response. A master that holds the transfer through the reset sees it start again once the slave is out of reset and complete without error. It then returns only the events counted since the first read, whose count is lost.
 * The core keeps running on its current set with its registers unchanged.
-* The slave holds ``apb_pready`` low while it is in reset, so an access that starts in the first cycles after ``presetn`` rises waits and then completes normally.
+* The slave holds ``apb_pready`` low while it is in reset. The APB side takes an access held through its reset on the eighth ``pclk`` edge after ``presetn`` rises, and the rules of a core reset count the access as starting in the cycle that ends on that edge.
 
 Both together: the whole block is as after power-up once both have been
 released.

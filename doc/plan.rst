@@ -315,9 +315,10 @@ Lock and re-lock
 ^^^^^^^^^^^^^^^^
 
 The schedule stops on disable and on re-lock. Stopping flushes every unit
-(valid bits cleared), completes a pending swap, and starts a sweep. Only
-after the sweep does the block accept a new lock, on a valid channel-0
-sample. This keeps transforms of the old schedule from writing stale spectra
+(valid bits cleared) and completes a pending swap. A re-lock then sweeps,
+and a disable leaves the sweep to the next ``ENABLE``, so a lock always
+follows a sweep. Only after the sweep does the block accept a new lock, on
+a valid channel-0 sample. This keeps transforms of the old schedule from writing stale spectra
 behind the sweep, and the lock sample is never one that the sweep refuses.
 The interface document gives the exact cycles (R + 3, R + 4 and R + 300).
 
