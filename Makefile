@@ -1000,6 +1000,23 @@ test-equivalence: $(EQ_DIR)/in/last.v $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/hints/hint
 	@echo "the equivalence check failed on the changed gate and without a layout, as it should"
 
 # COUNTER RUN ON THE BASE
+# The top bench of the changed sources must fail on the sources without their lock and high-water patch, on
+# the lock-cycle swap and the output high-water checks only.
+BEFORE_MEND_DIR := $(BUILD)/before_mend
+.PHONY: top-bench-before-mend
+top-bench-before-mend: $(CHANGED_DIR)/applied
+	rm -rf $(BEFORE_MEND_DIR) && mkdir -p $(BEFORE_MEND_DIR)
+	cp -r rtl tb tests $(BEFORE_MEND_DIR)/
+	for patch in $(filter-out eco/swap_high_water.patch,$(CHANGED_PATCHES)); do \
+		patch -p1 -s -d $(BEFORE_MEND_DIR) < $$patch || exit 1; done
+	! env RTL_DIR=$(CURDIR)/$(BEFORE_MEND_DIR)/rtl BUILD_DIR=$(CURDIR)/$(BEFORE_MEND_DIR)/work PARTITIONS_LIST=6 \
+		bash $(CHANGED_DIR)/tests/unit/top/run.sh > $(BEFORE_MEND_DIR)/run.log 2>&1
+	grep -q '^FAIL lock 1: shadow word of bin 0 reads back' $(BEFORE_MEND_DIR)/run.log
+	grep -q '^FAIL lock 1: channel 2 outputs on set' $(BEFORE_MEND_DIR)/run.log
+	grep -q '^FAIL OUTPUT_HIGH_WATER 96 cycles after a clear at frame cycle 32 ' $(BEFORE_MEND_DIR)/run.log
+	test "$$(grep '^FAIL ' $(BEFORE_MEND_DIR)/run.log | grep -cv '^FAIL \(lock [123]: \(shadow word\|channel\)\|OUTPUT_HIGH_WATER\)')" -eq 0
+	@echo "the lock and high-water checks failed on the sources without their patch, and no other check did, as they should"
+
 # The changed bench's counter run must fail on the release's RTL and on its routed netlist. A run that
 # stops without a failed check, such as one that does not build, fails the target, and so does a missing
 # layout database.

@@ -78,6 +78,9 @@ unit_steps() {
     step unit_top bash tests/unit/top/run.sh
     step unit_mutants bash tests/mutants/run.sh
     step unit_csr_changed env RTL_DIR="$PWD/build/changed/rtl" bash build/changed/tests/unit/csr/run.sh
+    step unit_top_changed env RTL_DIR="$PWD/build/changed/rtl" BUILD_DIR="$PWD/build/unit_top_changed" \
+        bash build/changed/tests/unit/top/run.sh
+    step unit_top_before_mend make top-bench-before-mend
     step p8_unit_mutants env MUTANT_PARTITIONS=8 bash tests/mutants/run.sh
     step p8_planted_faults env MUTANT_PARTITIONS=8 bash tests/mutants/run.sh tests/mutants/p8/*.patch
     step unit_macro_gates bash tests/unit/macro_gates/run.sh

@@ -5,7 +5,8 @@ create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period $pclk_period [get_ports pclk]
 
 # TEST CONTROL
-# The tester holds scan mode on, so the resets come straight from the pins
+# The tester holds scan mode on, which holds off the reset pins' asynchronous clear, so each domain's reset
+# comes from its two synchroniser flops on the chains
 set_case_analysis 1 [get_ports scan_mode]
 # Shift holds the enable high, so every scan flop takes its scan input and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]

@@ -266,7 +266,10 @@ is issued.
   places.
 
 Both marks are readable over APB, and the testbench checks 121 and 78 after a
-start at every channel phase.
+start at every channel phase. The input window reports a pair's count at each
+sample of its two channels. The output buffer reports a pair's count after
+each write and before each drain read of that pair, the only cycles in which
+it changes, so its mark sees every count within 16 cycles.
 
 Latency
 ^^^^^^^
@@ -337,7 +340,10 @@ refused until then.
 
 While the block is not locked its pipeline is empty, so a swap completes at
 once for every pair. Software can therefore load the first set and make it
-active before it enables streaming.
+active before it enables streaming. A request that reaches the schedule in
+the lock cycle, while ``locked`` is still low, also completes at once, and
+the slots load the set that ``active_set`` takes in that edge, so every
+block of the lock uses the new set.
 
 Clocks, resets and test
 -----------------------
