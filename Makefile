@@ -182,8 +182,8 @@ eco: $(FLOW_DIR)/eco.odb
 # A configuration with a base build takes its layout from the base's routed block. The spares that the patch
 # names are wired in, only the nets whose pins change are routed again, and the base's folder is only read.
 BASE_FLOW := $(BASE_BUILD)/flow
-ECO_LOGIC := eco/read_clear.logic
-ECO_PATCH := eco/read_clear.eco
+ECO_LOGIC := eco/read_clear.logic eco/swap_high_water.logic
+ECO_PATCH := eco/metal_p6.eco
 ROUTED := $(if $(BASE_BUILD),$(FLOW_DIR)/metal_eco.odb,$(if $(ROUTED_ECO),$(FLOW_DIR)/eco.odb,$(FLOW_DIR)/route.odb))
 .PHONY: base eco-cones test-eco-cones eco-map check-eco-map test-check-eco-map metal-eco
 
@@ -210,44 +210,57 @@ metal-eco route: $(FLOW_DIR)/metal_eco.odb
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def: $(FLOW_DIR)/metal_eco.odb ;
 endif
 
-# The changed registers of the new netlist against the base's, and again with the logic patch applied to the
-# base, on random patterns. Without the patch every counter bit must differ; with it nothing may.
+# The changed registers of the new netlist against the base's routed netlist, and again with the logic patches
+# applied to it, on random patterns. Without the patches every counter bit, slot_set and the output buffer's
+# report registers must differ; with them nothing may. The spares' own flops are left out.
 ECO_LIBERTY = $(wildcard $(KIT_DIR)/lib/*_SS.lib) $(addprefix $(KIT_DIR)/lib/,$(addsuffix .lib,$(MACROS)))
-eco-cones: $(SYNTH_NETLIST) $(BASE_BUILD)/synth/fdc.v
+BASE_ROUTED_NETLIST = $(BUILD)/eco_base/fdc.v
+$(BASE_ROUTED_NETLIST): $(BASE_FLOW)/final.odb
+	@mkdir -p $(@D)
+	NETLIST_ODB=$(BASE_FLOW)/final.odb NETLIST_OUT=$@ $(call run_layout,flow/netlist.tcl,$(@D)/netlist.log)
+
+eco-cones: $(SYNTH_NETLIST) $(BASE_ROUTED_NETLIST)
 	@mkdir -p $(REPORT_DIR)
-	! python3 flow/eco_cones.py $(BASE_BUILD)/synth/fdc.v $(SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
+	! python3 flow/eco_cones.py $(BASE_ROUTED_NETLIST) $(SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
 		--report $(REPORT_DIR)/eco_cones.rpt
 	@test "$$(grep -c '^differs: register u_csr.u_core.u_\(sync_errors\|empty_cycles\|relocks\|swaps_ignored\).count' \
-		$(REPORT_DIR)/eco_cones.rpt)" -eq 64 && test "$$(grep -c '^differs:' $(REPORT_DIR)/eco_cones.rpt)" -eq 64
-	python3 flow/eco_cones.py $(BASE_BUILD)/synth/fdc.v $(SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
+		$(REPORT_DIR)/eco_cones.rpt)" -eq 64
+	@test "$$(grep -c '^differs: register \(u_schedule.slot_set\|u_output_buffer.\(report_pair\|report_valid\|occupancy\|overflow\)\)' \
+		$(REPORT_DIR)/eco_cones.rpt)" -eq 13 && test "$$(grep -c '^differs:' $(REPORT_DIR)/eco_cones.rpt)" -eq 77
+	python3 flow/eco_cones.py $(BASE_ROUTED_NETLIST) $(SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
 		--patch $(ECO_LOGIC) --report $(REPORT_DIR)/eco_cones_patched.rpt
 
-# The patch without its first-bit gate of SYNC_ERRORS must leave that bit different.
-test-eco-cones: $(SYNTH_NETLIST) $(BASE_BUILD)/synth/fdc.v
+# The patches without the first-bit gate of SYNC_ERRORS, or without one of slot_set's two moved pins, must
+# leave that register different.
+test-eco-cones: $(SYNTH_NETLIST) $(BASE_ROUTED_NETLIST)
 	@mkdir -p $(BUILD)/tmp
-	grep -v 'sync_errors_first' $(ECO_LOGIC) > $(BUILD)/tmp/no_first_bit.logic
-	! python3 flow/eco_cones.py $(BASE_BUILD)/synth/fdc.v $(SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
+	cat $(ECO_LOGIC) | grep -v 'sync_errors_first' > $(BUILD)/tmp/no_first_bit.logic
+	! python3 flow/eco_cones.py $(BASE_ROUTED_NETLIST) $(SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
 		--patch $(BUILD)/tmp/no_first_bit.logic --report $(BUILD)/tmp/eco_cones_no_first_bit.rpt
 	grep -x 'differs: register u_csr.u_core.u_sync_errors.count\[0\]' $(BUILD)/tmp/eco_cones_no_first_bit.rpt
-	@echo "eco-cones found the counter bit that the cut patch leaves changed, as it should"
+	cat $(ECO_LOGIC) | grep -v '^pin u_schedule._533_ C1 ' > $(BUILD)/tmp/one_slot_pin.logic
+	! python3 flow/eco_cones.py $(BASE_ROUTED_NETLIST) $(SYNTH_NETLIST) --liberty $(ECO_LIBERTY) \
+		--patch $(BUILD)/tmp/one_slot_pin.logic --report $(BUILD)/tmp/eco_cones_one_slot_pin.rpt
+	grep -x 'differs: register u_schedule.slot_set' $(BUILD)/tmp/eco_cones_one_slot_pin.rpt
+	@echo "eco-cones found the counter bit and slot_set that the cut patches leave changed, as it should"
 
 # The logic patch on the nearest free spares of the base, written into eco/
 eco-map: $(BASE_FLOW)/final.odb
-	ECO_LOGIC=$(ECO_LOGIC) ECO_PATCH=$(ECO_PATCH) ECO_BASE_ODB=$(BASE_FLOW)/final.odb \
+	ECO_LOGIC='$(ECO_LOGIC)' ECO_PATCH=$(ECO_PATCH) ECO_BASE_ODB=$(BASE_FLOW)/final.odb \
 		$(call run_layout,flow/eco_map.tcl,$(BUILD)/eco_map.log)
 
 check-eco-map: $(BASE_FLOW)/final.odb
 	@mkdir -p $(BUILD)/tmp
-	ECO_LOGIC=$(ECO_LOGIC) ECO_PATCH=$(BUILD)/tmp/read_clear.eco ECO_BASE_ODB=$(BASE_FLOW)/final.odb \
+	ECO_LOGIC='$(ECO_LOGIC)' ECO_PATCH=$(BUILD)/tmp/metal_p6.eco ECO_BASE_ODB=$(BASE_FLOW)/final.odb \
 		$(call run_layout,flow/eco_map.tcl,$(BUILD)/tmp/eco_map.log)
-	diff -I '^#' $(ECO_PATCH) $(BUILD)/tmp/read_clear.eco && echo "check-eco-map: PASS, the committed patch is current"
+	diff -I '^#' $(ECO_PATCH) $(BUILD)/tmp/metal_p6.eco && echo "check-eco-map: PASS, the committed patch is current"
 
 # A patch whose first gate names another spare must be found out of date.
 test-check-eco-map: $(BASE_FLOW)/final.odb
 	@mkdir -p $(BUILD)/tmp
-	sed '0,/^use /s/^use \([a-z_]*\) spare_c[0-9]*_/use \1 spare_c999_/' $(ECO_PATCH) > $(BUILD)/tmp/read_clear_other.eco
-	! cmp -s $(ECO_PATCH) $(BUILD)/tmp/read_clear_other.eco
-	! $(MAKE) --no-print-directory check-eco-map ECO_PATCH=$(BUILD)/tmp/read_clear_other.eco
+	sed '0,/^use /s/^use \([a-z_]*\) spare_c[0-9]*_/use \1 spare_c999_/' $(ECO_PATCH) > $(BUILD)/tmp/metal_p6_other.eco
+	! cmp -s $(ECO_PATCH) $(BUILD)/tmp/metal_p6_other.eco
+	! $(MAKE) --no-print-directory check-eco-map ECO_PATCH=$(BUILD)/tmp/metal_p6_other.eco
 	@echo "check-eco-map failed on the patch with another spare, as it should"
 
 # GDS

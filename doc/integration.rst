@@ -292,10 +292,10 @@ placement, base layers, M5 to M9 and the clock tree are those of the base.
 
 * Every block carries 1,391 spare cells at P = 6 and 1,735 at P = 8 in
   clusters named ``spare_c*``, each with its own TIELO and TIEHI. A later
-  metal fix at the chip can take them. ``eco/read_clear.eco`` names the 12
+  metal fix at the chip can take them. ``eco/metal_p6.eco`` names the 42
   that release 1.2 uses at P = 6.
-* The change of release 1.2 re-spins M1 to M4 and V1 to V3 only, against
-  the base (run 026).
+* The metal change of release 1.2 re-spins M1 to M7 and V1 to V6 against
+  the base (run 048). M8, M9 and V7 to V9 are the base's.
 * The counters' access is RC/WC (interface document). Software that read a
   counter and then cleared it by a write now loses nothing between the two,
   and the clearing write may be left out.

@@ -949,8 +949,9 @@ clock gate opens on a read because its enable already holds the clear.
 The ECO is found and made in four steps:
 
 * ``make eco-cones`` synthesizes the new RTL and compares every register's
-  next state, with its clock gates' enables, against the base's synthesized
-  netlist on 8,192 random patterns. Exactly the 64 counter bits differ.
+  next state, with its clock gates' enables, against the netlist of the base's
+  routed block on 8,192 random patterns. The 64 counter bits differ, with the
+  13 registers of the later change below.
 * ``eco/read_clear.logic`` cuts each counter at its clear-or-reset net, the
   AO21 of the register decode, the write-qualified strobe and the core reset.
   A spare AO22 rebuilds that net from the decode, the strobe without its write
@@ -962,8 +963,9 @@ The ECO is found and made in four steps:
   ``SYNC_ERRORS`` it finds that bit (``make test-eco-cones``).
 * ``make eco-map`` places each gate on the free spare of its type nearest to
   the pins that it joins, in the base's routed block, and writes the result as
-  ``eco/read_clear.eco``. The file is generated and committed, and
-  ``make check-eco-map`` fails when it is not current.
+  ``eco/metal_p6.eco``. Gates are placed in the order of the patch, so the
+  ones with the least slack come first. The file is generated and committed,
+  and ``make check-eco-map`` fails when it is not current.
 * The stage ``metal-eco`` copies the base's routed block into its own build
   folder, moves the pins that the patch names and nothing else, and routes
   the nets whose pins changed. The router moves neighbouring wires to make
@@ -974,12 +976,39 @@ The ECO is found and made in four steps:
   for opens and router markers over the whole block, extracted and timed. No
   repair and no placement runs.
 
-New wire lies on M2 to M4, and the masks that change are M1 to M4 and V1 to
-V3. The router routes anew a net that has wire above its top layer, so a net
-that only gains a pin can lose segments above M4; the stage's report of
-changed layers is read after every patch. The configuration
-``signoff/fdc.toml`` holds M5 to M9, V4 to V9 and the pad layer in its frozen
-section, with the base layers, placement, pins, pin order and outline.
+New wire lies on M2 to M4. The router routes anew a net that has wire above
+its top layer, so a net that only gains a pin can lose segments above M4; the
+stage's report of changed layers is read after every patch. The counters
+alone changed M1 to M4 and V1 to V3 (run 026).
+
+Lock-cycle swap and output high-water at P = 6
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Two later faults of the RTL, the set tag of a swap taken in the lock cycle and
+the output high-water after a clear, are mended in every design. The mend is a
+second patch on the changed sources, ``eco/swap_high_water.patch``, so the
+P = 6 release takes it in metal on the same base, with the counters, and the
+other designs take it through their normal flows.
+
+* ``slot_set`` loads ``active_set``'s next value. In the base's netlist that
+  is the D net of ``active_set``'s flop, so two pins of one gate move to it and
+  no spare is used.
+* The output buffer's report takes the drained pair and ``read_now`` as well
+  as the written pair, and each occupancy bit takes the plain count in odd
+  frame cycles. Drain reads come only in even frame cycles, so ``frame_odd``
+  tells the two kinds of report apart without a new register.
+* ``eco/swap_high_water.logic`` names the base's routed nets, since several of
+  the synthesized ones were rebuffered. It takes 30 spares (3 AO22, 7 AOI21,
+  12 NOR2, 8 INV). The first tries, with the select of the count mux built
+  from the drained register and the sparse AO22s, missed setup by up to
+  552 ps. The last gate of each occupancy bit now takes the late reset and
+  lock, and the old gates take ``report_valid`` alone (run 048).
+* The old D nets of ``report_valid`` and ``report_pair[2]``, and two bits of
+  the drain channel from the schedule, ran on M5 to M7 in the base. They are
+  routed again on M2 to M4, so their wiring above M4 is removed and the masks
+  that change are M1 to M7 and V1 to V6. The configuration
+  ``signoff/fdc.toml`` holds M8, M9, V7 to V9 and the pad layer in its frozen
+  section, with the base layers, placement, pins, pin order and outline.
 
 Release 1.3: a 1.6 GHz speed grade at P = 6
 -------------------------------------------

@@ -46,7 +46,7 @@ block ``eco`` first repairs the ports' hold in a session of each corner
 (``flow/eco_ports.tcl``). A stage runs
 again when the content of its inputs changes. The metal-only change of
 release 1.2 has ``eco-cones``, ``eco-map`` (which rewrites
-``eco/read_clear.eco``) and ``metal-eco``, which reads the base's routed
+``eco/metal_p6.eco``) and ``metal-eco``, which reads the base's routed
 block and writes only into ``build/eco``.
 
 Sign-off and reports

@@ -232,7 +232,7 @@ class Design:
         points = {}
         for name, (master, pins) in sorted(self.instances.items()):
             cell = self.library.get(master)
-            if cell is None:
+            if cell is None or name.startswith("spare_"):
                 continue
             if cell["kind"] == "flop":
                 state = pattern_of(f"reg:{register_name(name)}")
@@ -255,7 +255,7 @@ def main():
     parser.add_argument("base")
     parser.add_argument("changed")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--patch", help="logic patch applied to the base before the comparison")
+    parser.add_argument("--patch", nargs="+", default=[], help="logic patches applied in turn to the base before the comparison")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
@@ -265,8 +265,8 @@ def main():
             cell["kind"] = "macro"
     base = Design(arguments.base, library)
     changed = Design(arguments.changed, library)
-    if arguments.patch:
-        base.apply_patch(arguments.patch)
+    for patch in arguments.patch:
+        base.apply_patch(patch)
 
     base_points = base.points()
     changed_points = changed.points()
@@ -276,8 +276,7 @@ def main():
                        if base_points[point] != changed_points[point])
 
     lines = [f"base {arguments.base}", f"changed {arguments.changed}"]
-    if arguments.patch:
-        lines.append(f"patch {arguments.patch}")
+    lines += [f"patch {patch}" for patch in arguments.patch]
     lines.append(f"{len(base_points)} points in the base, {len(changed_points)} in the changed netlist, "
                  f"{PATTERN_BITS} random patterns")
     lines += [f"only in the base: {point}" for point in only_base]

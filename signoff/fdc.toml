@@ -10,12 +10,14 @@ synth = "$build/synth/fdc.v"
 def = "$build/flow/final.def"
 gds = "$build/flow/final.gds"
 
-# The read-to-clear counters are a metal-only change of the signed-off base: spare cells take the new logic,
-# and only the nets whose pins changed are routed again, on M1 to M4. M5 and above and their vias are held.
+# The read-to-clear counters, the set tag at the lock and the output high-water reports are a metal-only
+# change of the signed-off base: spare cells take the new logic, and only the nets whose pins changed are
+# routed again, on M1 to M4. Four of those nets also ran on M5 to M7 in the base, and their wiring there is
+# removed, so M8 and above and their vias are held.
 [frozen]
 start = "$base/flow/final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+layers = ["V7", "M8", "V8", "M9", "V9", "Pad"]
 
 [limits]
 # The limits plan 168,000 cells, twice the estimate, since synthesis settings alone move a count by half.
