@@ -275,6 +275,23 @@ constraints_over_wires
 report_timing_summary cts_tree
 report_clock_tree cts_tree
 
+# PORT BUFFERS
+# Setup repair can take out the buffer that placement put on an input, and sign-off wants one between each port
+# and its logic, so a configuration that sets keep_port_buffers holds them.
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+    set port_buffers {}
+    foreach port [get_ports -filter "direction == input"] {
+        foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[string match BUF* [get_property $cell ref_name]]} {
+                lappend port_buffers $cell
+            }
+        }
+    }
+    set_dont_touch $port_buffers
+    puts "cts: [llength $port_buffers] port buffers held"
+}
+
 # REPAIR
 # Both corners are loaded, so setup is repaired at SS and hold at SS and FF in one pass.
 hook cts_repair

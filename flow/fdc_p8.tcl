@@ -10,3 +10,7 @@ set min_bank_channel 13.0
 # a third of them, in straps of the layers' greatest width kept 1 um apart as wide metal must be.
 set mesh_width 2.0
 set mesh_pitch 6.0
+
+# CLOCK TREE
+# Setup repair after the tree took out presetn's port buffer once (run 049).
+set keep_port_buffers 1
