@@ -996,10 +996,37 @@ $(EQ_DIR)/in/ref.v: FORCE
 	@mkdir -p $(@D) $(DFT_DIR)/eq
 	$(call write_reference,$@,$(EQ_LIBERTY),$(DFT_DIR)/eq/reference.log)
 
+# A metal-only change compares register by register, where the idle spare flops would stand unpaired.
 $(EQ_DIR)/in/last.v: $(LAST_NETLIST)
 	@mkdir -p $(@D)
 	python3 tests/equivalence/drop_ports.py $< $@ scan_out
+	$(if $(BASE_BUILD),python3 tests/equivalence/drop_spares.py $@ $@)
 
+$(EQ_DIR)/in/synth.v: $(SYNTH_NETLIST)
+	@mkdir -p $(@D)
+	python3 tests/equivalence/drop_ports.py $< $@ scan_out
+
+ifneq ($(BASE_BUILD),)
+# A metal-only change keeps the base's synthesized structure, which the hints of the new RTL do not follow,
+# and the search for a relation between the routed netlist and the RTL gave no answer (run 049). The proof
+# therefore takes two steps: the new RTL against its own synthesized netlist, and that netlist against the
+# changed routed netlist register by register, whose registers keep their names.
+equivalence: $(EQ_DIR)/in/last.v $(EQ_DIR)/in/synth.v $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/hints/hints.lec
+	EQCHECK_JOB=synth_rtl $(call run_equivalence,$(EQ_DIR),synth,equal,$(EQ_LIBERTY))
+	EQCHECK_TEMPLATE=eqcheck_paired.yaml.in EQCHECK_JOB=last_paired $(call run_equivalence,$(EQ_DIR),last,equal,$(EQ_LIBERTY))
+
+# An AND gate of the output buffer turned into an OR in the routed netlist must fail the register-by-register
+# check on the register that it feeds. The check names that difference but gives no verdict of a difference,
+# since the clock gates stay unpaired, so the test takes the failure and its named register.
+test-equivalence: $(EQ_DIR)/in/last.v $(EQ_DIR)/in/synth.v
+	python3 tests/equivalence/change_gate.py $(EQ_DIR)/in/last.v $(EQ_DIR)/in/changed.v \
+		--cell AND2x2_ASAP7_75t_L --becomes OR2x2_ASAP7_75t_L --within u_output_buffer.
+	! EQCHECK_TEMPLATE=eqcheck_paired.yaml.in EQCHECK_JOB=changed_paired \
+		$(call run_equivalence,$(EQ_DIR),changed,equal,$(EQ_LIBERTY))
+	grep -q 'u_output_buffer.out_sample.0.*differs' $(EQ_DIR)/changed_paired.out
+	rm $(EQ_DIR)/in/changed.v
+	@echo "the register-by-register check failed on the changed gate and named its register, as it should"
+else
 equivalence: $(EQ_DIR)/in/last.v $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/hints/hints.lec
 	$(call run_equivalence,$(EQ_DIR),last,equal,$(EQ_LIBERTY))
 
@@ -1011,6 +1038,7 @@ test-equivalence: $(EQ_DIR)/in/last.v $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/hints/hint
 	rm $(EQ_DIR)/in/changed.v
 	! $(MAKE) --no-print-directory equivalence FLOW_DIR=$(DFT_DIR)/no_layout DFT_DIR=$(DFT_DIR)/no_layout
 	@echo "the equivalence check failed on the changed gate and without a layout, as it should"
+endif
 
 # COUNTER RUN ON THE BASE
 # The top bench of the changed sources must fail on the sources without their lock and high-water patch, on

@@ -170,6 +170,7 @@ eco_steps() {
     step eco_four_state eco four-state
     step eco_four_state_routed eco four-state-routed
     step eco_equivalence eco equivalence
+    step eco_test_equivalence eco test-equivalence
     step eco_check_models eco check-models
 }
 
