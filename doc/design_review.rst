@@ -306,3 +306,35 @@ A1 to A4.
      - Medium
      - The compact configuration names release 1.4's design description, and CI runs the shared sign-off function groups once for both after checking that.
      - ``make same-design`` and its test, which fails on a configuration naming another description and on one naming another model, run ahead of release 1.4's function groups in CI. Run 047: clean clones with an empty HOME passed all 157 steps alone in 35.1 minutes (5a0c226), 30.5 minutes (cb56499) and 29.9 minutes (411417c), under the 40-minute limit, with no check of any design dropped; a clone between them failed one step on a race in the patched sources' copy, which cb56499 mends
+
+Faults found after release 1.5
+------------------------------
+
+Two faults of the RTL that every design is built from were found after
+release 1.5, with a false reason in the shift constraints. Runs 048 and 049
+answer F1 to F3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - A swap request that reaches the schedule in the lock cycle, where ``lock_now`` is true and ``locked`` still low, takes effect at once, but ``slot_set`` loads the old ``active_set`` in that edge. Block -1 of pairs 1 to 7 runs on the old set, and shadow accesses in the first 1,500 cycles of the lock meet the datapath on the old set's macro and read back the datapath's word, with no PSLVERR.
+     - High
+     - ``slot_set`` loads the value that ``active_set`` takes in the same edge, so every block of the lock uses the new set. Pair 0's tag reads ``active_set`` itself, which while locked changes only at frame cycle 1023.
+     - Top bench, lock sequence at pclk = 16 clk: the request placed in the lock cycle at three locks (after an enable, a re-lock and a disable and enable), every output of each lock checked against the new set, four shadow words written and read back within 1,500 cycles; passes at P = 6, 2 and 8, and fails without the patch on those checks only (``make top-bench-before-mend``). P = 6 in metal (run 048), the other designs laid out again (run 049)
+   * - F2
+     - The output buffer reports a pair's count only in the cycle after a write, so a clear of ``OUTPUT_HIGH_WATER`` in the first half of a slot reads 49 to 53 some 90 cycles later, while the pair whose burst ended last holds at least 70 in every cycle.
+     - Medium
+     - The buffer also reports a pair's count before each of its drain reads, the only other cycles in which it changes, so the mark sees every count within 16 cycles. ``frame_odd`` tells a write's report (count + 2) from a drain read's.
+     - Top bench: a clear at frame cycle 32 + 128k and 96 + 128k for all eight k, read 96 cycles later, gives 77 or 78 (without the patch 49 to 52 after the first-half clears); the peak stays 78 in the block bench (run 049)
+   * - F3
+     - The shift constraints said that scan mode makes the resets come straight from the pins, where it holds off their asynchronous clear, so that a test procedure would toggle reset pins that do nothing.
+     - Low
+     - The comment says that each domain's reset comes from its two synchroniser flops on the chains. No timing changes.
+     - Comment only; the constraints' bytes changed, and every design rebuilt through synthesis with them (runs 048, 049)

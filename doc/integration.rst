@@ -220,12 +220,15 @@ the block testbench's workload as activity:
 Design                      In operation     Standby          Worst drop,
                                                               VDD and VSS
 ==========================  ===============  ===============  ===============
-Release 1.2, P = 6          262.5 mW         229.7 mW         2.38% and 2.61%
-Release 1.2, P = 8          300.9 mW         261.4 mW         2.65% and 2.97%
-Release 1.3, 1.6 GHz grade  303.6 mW         263.4 mW         2.64% and 2.48%
-Release 1.4, P = 6          222.4 mW         153.0 mW         2.28% and 2.50%
-Release 1.5, P = 6          227.2 mW         154.8 mW         1.64% and 2.06%
+Release 1.2, P = 6          262.6 mW         229.7 mW         2.38% and 2.61%
+Release 1.2, P = 8          298.2 mW         261.4 mW         2.62% and 2.96%
+Release 1.3, 1.6 GHz grade  305.1 mW         263.4 mW         2.61% and 2.45%
+Release 1.4, P = 6          223.3 mW         153.0 mW         2.28% and 2.50%
+Release 1.5, P = 6          226.1 mW         154.8 mW         1.60% and 2.09%
 ==========================  ===============  ===============  ===============
+
+Operation and drop are those of release 1.6's layouts (run 049); standby
+was taken before release 1.6's fix (runs 038 to 046) and not again.
 
 Until run 038 these notes gave 230.7 mW for release 1.2 and 264.9 mW for
 the grade, and drops of 2.32% and 2.53% at P = 6 (run 014). Those were taken
@@ -367,7 +370,7 @@ Release 1.5 is release 1.4's block in a smaller outline, built by ``make
 CONFIG=fdc_compact`` into ``build/compact/`` and handed off from
 ``build/compact/handoff/`` with the same file names and views. Its function,
 ports, registers, cycle behaviour, resets, start-up, clock, port budgets and
-power in operation (227.2 mW) follow release 1.4. It is a different
+power in operation (226.1 mW, run 049) follow release 1.4. It is a different
 footprint: its outline, pin positions, supply straps and bump map are its
 own, and a chip drawn for release 1.2 or 1.4 does not take it in their
 place.
@@ -387,7 +390,7 @@ Test pins, west            y = 6.1 to 45.2 um                   y = 6.1 to 45.2 
 M9 straps, 1.6 um          42 VDD from x = 9.024 um, 42 VSS     39 VDD from x = 9.024 um, 40 VSS
                            from 5.024 um, 8 um pitch each       from 5.024 um, 8 um pitch each
 Bumps                      28 VDD, 24 VSS                       24 VDD, 24 VSS
-Worst drop in operation    2.28% VDD, 2.50% VSS (run 042)       1.64% VDD, 2.06% VSS (run 046)
+Worst drop in operation    2.28% VDD, 2.50% VSS (run 049)       1.60% VDD, 2.09% VSS (run 049)
 =========================  ===================================  ===================================
 
 Pin positions are the centres of the pins from the die's southwest corner;
@@ -398,10 +401,21 @@ the narrower die loses are VDD, so the east-most VDD column stands 48 um
 from the east edge. The feed points that sign-off took are in
 ``signoff/fdc_compact_bumps.toml``, generated from the routed DEF. The worst
 drop lies at the inverse FFT's delay-line register file (81.3, 17.4 um) on
-VSS and at a clock buffer (250.2, 76.4 um) on VDD.
+both rails (run 049).
 
-The layout is new, so the clock insertion delay (334.3 ps at SS), the scan
-chains' order and the hold padding are not release 1.4's.
+The layout is new, so the clock insertion delay (345.4 ps at SS, run 049),
+the scan chains' order and the hold padding are not release 1.4's.
+
+Release 1.6
+-----------
+
+Release 1.6 keeps every footprint, pin, grid and bump map. The GDS, the
+netlists, the parasitics and the timing views of all five released designs
+are new: release 1.2 at P = 6 has a metal-only change of its base, which
+re-spins M1 to M7 and V1 to V6 (M8, M9 and V7 to V9 are the base's), and the
+other four are laid out again, with new scan chain orders and hold padding.
+Software sees the fixes only in the first blocks of a lock that starts with
+a swap request and in ``OUTPUT_HIGH_WATER`` read after a clear.
 
 Not run
 -------

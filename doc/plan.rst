@@ -1002,7 +1002,8 @@ other designs take it through their normal flows.
   12 NOR2, 8 INV). The first tries, with the select of the count mux built
   from the drained register and the sparse AO22s, missed setup by up to
   552 ps. The last gate of each occupancy bit now takes the late reset and
-  lock, and the old gates take ``report_valid`` alone (run 048).
+  lock, and the old gates take ``report_valid`` in even frame cycles in place
+  of their enable (run 048).
 * The old D nets of ``report_valid`` and ``report_pair[2]``, and two bits of
   the drain channel from the schedule, ran on M5 to M7 in the base. They are
   routed again on M2 to M4, so their wiring above M4 is removed and the masks

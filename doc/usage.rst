@@ -111,12 +111,15 @@ checks of its macro gates, and the compact block those and the tests of its
 field check, channel mouths and field report. The compact block's function
 groups are release 1.4's: CI runs them once, after ``make same-design``.
 The unit testbenches and mutant runners run
-beside them, and so does the block bench of the ECO'd release and of P = 8
+beside them, the top bench also on the changed sources and, with ``make
+top-bench-before-mend``, on the sources without the lock and high-water
+patch, where its lock and high-water checks must fail, and so does the block bench of the ECO'd release and of P = 8
 at 600, 714 and 770 ps with every ``pclk`` setting. Last come the grade's
 grid drop, the footprints of the grade and of release 1.4 against release
 1.2's, and the gating report's test on release 1.2's ungated block. CI leaves the rest of sign-off (timing at every corner, gate
 simulation, crossings, power, static drop, DRC and LVS) to ``make signoff``,
-which takes 30 to 70 minutes and up to 23 GB a design.
+which takes 30 to 70 minutes and up to 23 GB a design; run it for one or two
+designs at a time, since one process of P = 8's run takes 14.5 GB.
 
 Folders
 -------

@@ -60,6 +60,8 @@ Run  Stage reached    WNS SS     TNS       Hold FF       Overflow  DRC  Area um2
 045  1.5 sign-off     +40.2 ps   0         +12.3 ps                0    45,577     ab925a2
 046  1.5 clean        +48.1 ps   0         +12.4 ps      4         0    45,804     d757984
 047  CI, 6 designs                                                                  411417c
+048  P = 6 metal fix  +39.4 ps   0         +6.7 ps                 0    45,725     33b8189
+049  sign-off, 5      +55.6 ps   0         +3.2 ps                 0    45,725     b1f9005
 ===  ===============  =========  ========  ============  ========  ===  =========  ===========
 
 Runs 043 to 046 are release 1.5, release 1.4's block in the chip's smaller
@@ -101,3 +103,7 @@ head, runs 021 and 022 are the derivative from clean checkouts, and run
 023 is its release run. Run 017's record also holds a scratch placement with equal
 channel shares, and run 018's the two grid tries that failed (a strap too
 wide for M8, and 290 spacing markers), with their figures.
+Runs 048 to 050 are release 1.6: the lock-cycle swap and high-water fix as a
+metal change at P = 6 (048, the flow's own timing of the changed block), the
+sign-off of all five released designs (049, P = 6 shown, the others in its
+record).

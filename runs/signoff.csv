@@ -100,16 +100,16 @@ fdc_p8,bench_power_window_end_ns,106875
 fdc_p8,bench_power_window_start_ns,103951
 fdc_p8,bench_throughput_samples_per_cycle,1
 fdc_p8,bench_window_high_water,121
-fdc_p8,cell_area_um2,15881.2
+fdc_p8,cell_area_um2,15418.2
 fdc_p8,core_area_um2,80932.3
 fdc_p8,die_area_um2,84669.4
 fdc_p8,excepted_endpoints,304
 fdc_p8,exceptions,12
-fdc_p8,hold_slack_ns,0.008296
+fdc_p8,hold_slack_ns,0.00803
 fdc_p8,max_delays_ns,10.714
 fdc_p8,period_ns,0.714
-fdc_p8,power_mw,300.852
-fdc_p8,setup_slack_ns,0.069379
-fdc_p8,synth_cells,85628
+fdc_p8,power_mw,298.204
+fdc_p8,setup_slack_ns,0.029742
+fdc_p8,synth_cells,85799
 fdc_p8,timed_endpoints,73930
-fdc_p8,wire_length_um,760368
+fdc_p8,wire_length_um,755299
