@@ -62,6 +62,7 @@ Run  Stage reached    WNS SS     TNS       Hold FF       Overflow  DRC  Area um2
 047  CI, 6 designs                                                                  411417c
 048  P = 6 metal fix  +39.4 ps   0         +6.7 ps                 0    45,725     33b8189
 049  sign-off, 5      +55.6 ps   0         +3.2 ps                 0    45,725     b1f9005
+050  CI, 6 designs                                                                  1c4431d
 ===  ===============  =========  ========  ============  ========  ===  =========  ===========
 
 Runs 043 to 046 are release 1.5, release 1.4's block in the chip's smaller
@@ -106,4 +107,4 @@ wide for M8, and 290 spacing markers), with their figures.
 Runs 048 to 050 are release 1.6: the lock-cycle swap and high-water fix as a
 metal change at P = 6 (048, the flow's own timing of the changed block), the
 sign-off of all five released designs (049, P = 6 shown, the others in its
-record).
+record) and CI (050).
