@@ -35,18 +35,18 @@ Sign-off
 --------
 
 Each design: ``make CONFIG=NAME SIGNOFF_OPTIONS=--record signoff`` on the
-working build, with the project's own checks (run 049). The release runs
-(``--release``) were not repeated.
+working build, with the project's own checks, then ``signoff run --release``
+on the same build (run 049).
 
-===============  ====================================  ===
-Configuration    Verdict                               Run
-===============  ====================================  ===
-``fdc``          SIGNOFF PASS, 29 passed, frozen too   049
-``fdc_p8``       SIGNOFF PASS, 28 passed               049
-``fdc_1600``     SIGNOFF PASS, 28 passed               049
-``fdc_lp``       SIGNOFF PASS, 28 passed               049
-``fdc_compact``  SIGNOFF PASS, 28 passed               049
-===============  ====================================  ===
+===============  ====================================  ========================  ===
+Configuration    Verdict                               Release run               Run
+===============  ====================================  ========================  ===
+``fdc``          SIGNOFF PASS, 29 passed, frozen too   SIGNOFF PASS, 30 passed   049
+``fdc_p8``       SIGNOFF PASS, 28 passed               SIGNOFF PASS, 29 passed   049
+``fdc_1600``     SIGNOFF PASS, 28 passed               SIGNOFF PASS, 29 passed   049
+``fdc_lp``       SIGNOFF PASS, 28 passed               SIGNOFF PASS, 29 passed   049
+``fdc_compact``  SIGNOFF PASS, 28 passed               SIGNOFF PASS, 29 passed   049
+===============  ====================================  ========================  ===
 
 Every own check passed on each design. The project's equivalence of the
 metal change proves the new RTL against its synthesized netlist and that

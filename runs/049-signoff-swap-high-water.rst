@@ -5,8 +5,9 @@ The working build, commits 33b8189 to b1f9005: ``make CONFIG=NAME final
 views`` at 4 threads for the four designs laid out again (P = 8 again from
 the tree stage after its port buffers were held), the metal change of run
 048 for ``fdc``, ``make checksums``, then ``make CONFIG=NAME
-SIGNOFF_OPTIONS=--record signoff`` for each. Release runs (``--release``)
-were not repeated.
+SIGNOFF_OPTIONS=--record signoff`` for each, and after CI (run 050)
+``signoff run signoff/NAME.toml --release`` on the same builds, two or three
+at a time.
 
 Verdicts
 --------
@@ -22,6 +23,10 @@ Configuration    Sign-off                               Own checks
 ``fdc_lp``       SIGNOFF PASS, 28 passed                every one passed
 ``fdc_compact``  SIGNOFF PASS, 28 passed                every one passed
 ===============  =====================================  ===========================
+
+The release runs, which add the record check: ``fdc`` SIGNOFF PASS, 30
+passed; ``fdc_p8`` SIGNOFF PASS, 29 passed; ``fdc_1600``, ``fdc_lp`` and ``fdc_compact``
+SIGNOFF PASS, 29 passed each.
 
 Four and then three runs side by side ran out of memory: ``fdc`` and then
 ``fdc_p8`` were killed in sign-off (one process of 8.5 and one of 14.5 GB)
@@ -105,5 +110,5 @@ after it occurs, so a mark can show a level from one cycle before its
 clearing write (the 77 of the clear at frame cycle 416, where the level was
 76 from the clear on). The probe is not part of the bench.
 
-Not run: standby power, the release runs, and the port table and hold
-padding reports of the compact block.
+Not run: standby power, and the port table and hold padding reports of the
+compact block.
