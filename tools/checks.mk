@@ -19,6 +19,11 @@ write_reference = $(SYNTHESIS) ref --top fdc $(addprefix --lib ,$(2)) -o $(1) --
 	|| { tail -20 $(3); exit 1; }
 # $(call run_equivalence,WORK_DIR,CANDIDATE_NAME,equal|different,LIBERTY)
 run_equivalence = tools/eqcheck_run.sh $(1) $(2) $(3) $(EQUIVALENCE_BUDGET) $(THREADS) $(4)
+# The same under a run name of its own, and register by register against in/synth.v
+# $(call run_named_equivalence,WORK_DIR,CANDIDATE_NAME,equal|different,LIBERTY,RUN_NAME)
+run_named_equivalence = EQCHECK_JOB=$(5) $(call run_equivalence,$(1),$(2),$(3),$(4))
+# $(call run_paired_equivalence,WORK_DIR,CANDIDATE_NAME,equal|different,LIBERTY,RUN_NAME)
+run_paired_equivalence = EQCHECK_TEMPLATE=eqcheck_paired.yaml.in $(call run_named_equivalence,$(1),$(2),$(3),$(4),$(5))
 
 # BENCH BUILD
 # The simulator's verilate takes Verilator's options and builds the block bench in about a second. Verilator
