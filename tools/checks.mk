@@ -24,6 +24,9 @@ run_equivalence = tools/eqcheck_run.sh $(1) $(2) $(3) $(EQUIVALENCE_BUDGET) $(TH
 run_named_equivalence = EQCHECK_JOB=$(5) $(call run_equivalence,$(1),$(2),$(3),$(4))
 # $(call run_paired_equivalence,WORK_DIR,CANDIDATE_NAME,equal|different,LIBERTY,RUN_NAME)
 run_paired_equivalence = EQCHECK_TEMPLATE=eqcheck_paired.yaml.in $(call run_named_equivalence,$(1),$(2),$(3),$(4),$(5))
+# Whether a run named a register pattern as the one that differs
+# $(call equivalence_named,WORK_DIR,RUN_NAME,REGISTER_PATTERN)
+equivalence_named = grep -q '$(3).*differs' $(1)/$(2).out
 
 # BENCH BUILD
 # The simulator's verilate takes Verilator's options and builds the block bench in about a second. Verilator
