@@ -1012,8 +1012,8 @@ ifneq ($(BASE_BUILD),)
 # therefore takes two steps: the new RTL against its own synthesized netlist, and that netlist against the
 # changed routed netlist register by register, whose registers keep their names.
 equivalence: $(EQ_DIR)/in/last.v $(EQ_DIR)/in/synth.v $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/hints/hints.lec
-	EQCHECK_JOB=synth_rtl $(call run_equivalence,$(EQ_DIR),synth,equal,$(EQ_LIBERTY))
-	EQCHECK_TEMPLATE=eqcheck_paired.yaml.in EQCHECK_JOB=last_paired $(call run_equivalence,$(EQ_DIR),last,equal,$(EQ_LIBERTY))
+	$(call run_named_equivalence,$(EQ_DIR),synth,equal,$(EQ_LIBERTY),synth_rtl)
+	$(call run_paired_equivalence,$(EQ_DIR),last,equal,$(EQ_LIBERTY),last_paired)
 
 # An AND gate of the output buffer turned into an OR in the routed netlist must fail the register-by-register
 # check on the register that it feeds. The check names that difference but gives no verdict of a difference,
@@ -1021,9 +1021,8 @@ equivalence: $(EQ_DIR)/in/last.v $(EQ_DIR)/in/synth.v $(EQ_DIR)/in/ref.v $(EQ_DI
 test-equivalence: $(EQ_DIR)/in/last.v $(EQ_DIR)/in/synth.v
 	python3 tests/equivalence/change_gate.py $(EQ_DIR)/in/last.v $(EQ_DIR)/in/changed.v \
 		--cell AND2x2_ASAP7_75t_L --becomes OR2x2_ASAP7_75t_L --within u_output_buffer.
-	! EQCHECK_TEMPLATE=eqcheck_paired.yaml.in EQCHECK_JOB=changed_paired \
-		$(call run_equivalence,$(EQ_DIR),changed,equal,$(EQ_LIBERTY))
-	grep -q 'u_output_buffer.out_sample.0.*differs' $(EQ_DIR)/changed_paired.out
+	! $(call run_paired_equivalence,$(EQ_DIR),changed,equal,$(EQ_LIBERTY),changed_paired)
+	$(call equivalence_named,$(EQ_DIR),changed_paired,u_output_buffer.out_sample.0)
 	rm $(EQ_DIR)/in/changed.v
 	@echo "the register-by-register check failed on the changed gate and named its register, as it should"
 else

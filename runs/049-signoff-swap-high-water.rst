@@ -45,8 +45,9 @@ before that repair; relaid from the tree stage, ``presetn`` keeps its buffer
 and the group passes.
 
 The project's equivalence of ``fdc``'s routed netlist to the new RTL ended
-with no answer at 600 s (``INCONCLUSIVE ... no relation between the
-registers was found``), again at 1,800 s and with the reset named, while
+with no answer at 600 s, since no relation between the registers was found
+(the tool's message is in ``tools/README.rst``), again at 1,800 s and with
+the reset named, while
 sign-off's own equivalence group passed, and the same check of release
 1.2's earlier metal change proved in 26 s on this machine. The search pairs
 registers through hints from the new RTL's synthesis, whose structure the
