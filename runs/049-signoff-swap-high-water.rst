@@ -28,6 +28,21 @@ The release runs, which add the record check: ``fdc`` SIGNOFF PASS, 30
 passed; ``fdc_p8`` SIGNOFF PASS, 29 passed; ``fdc_1600``, ``fdc_lp`` and ``fdc_compact``
 SIGNOFF PASS, 29 passed each.
 
+From the release runs of ``fdc`` and ``fdc_p8``:
+
+.. code-block:: text
+
+   PASS  frozen       11 of 11 items passed, 314 s
+   PASS  slack        39 of 39 items passed, 369 s
+   PASS  ir           2 of 2 items passed, 1030 s
+   PASS  drc          3 of 3 items passed, 1557 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS fdc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  slack        39 of 39 items passed, 1105 s
+   PASS  ir           2 of 2 items passed, 1970 s
+   PASS  drc          3 of 3 items passed, 3899 s
+   SIGNOFF PASS fdc_p8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Four and then three runs side by side ran out of memory: ``fdc`` and then
 ``fdc_p8`` were killed in sign-off (one process of 8.5 and one of 14.5 GB)
 and run again beside at most two others. The first ``fdc_p8`` run failed the electrical
