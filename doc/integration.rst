@@ -69,9 +69,11 @@ larger.
 ==================  =====  ===================================  ===
 Design              Ports  Worst difference                     Run
 ==================  =====  ===================================  ===
-Release 1.2, P = 6  164    +2.95 ps (``scan_in[10]`` setup)     032
-Derivative, P = 8   164    +2.17 ps (``apb_pwdata[6]`` setup)   032
-1.6 GHz grade       164    +3.17 ps (``scan_in[10]`` setup)     032
+Release 1.2, P = 6  164    +2.95 ps (``scan_in[10]`` setup)     049
+Release 1.2, P = 8  164    +1.62 ps (``scan_in[11]`` setup)     049
+Release 1.3         164    +1.14 ps (``apb_pwdata[12]`` setup)  049
+Release 1.4         164    +2.24 ps (``scan_in[11]`` setup)     049
+Release 1.5         164    +3.14 ps (``scan_in[9]`` setup)      049
 ==================  =====  ===================================  ===
 
 The models leave out the block's exceptions on the asynchronous resets.
@@ -197,14 +199,14 @@ Bumps in a row      x = 25 um, then every 50    x = 50 um, then every 50
 Pad                 16 um, feeding its rail's   16 um, feeding its rail's
                     M9 straps under it          M9 straps under it
 Bumps and points    28 bumps, 224 points        24 bumps, 192 points
-Worst drop          2.38% (run 038)             2.61% (run 038)
 ==================  ==========================  ==========================
 
 Coordinates are from the block's southwest corner. The drop target is 3% per
 rail, shared with the chip's grid above the block. The drop is read at the
-power in operation, below. The macros were taken at their Liberty power plus
-6 mW for each 256x256, 3 mW for each 256x128 and 1.5 mW for each other
-macro, so the figures are pessimistic against the macro power alone.
+power in operation, and both are in the table below. The macros were taken
+at their Liberty power plus 6 mW for each 256x256, 3 mW for each 256x128 and
+1.5 mW for each other macro, so the figures are pessimistic against the
+macro power alone.
 
 Power is given in two states, at TT with the routed block's parasitics and
 the block testbench's workload as activity:
@@ -230,13 +232,8 @@ Release 1.5, P = 6          226.1 mW         154.8 mW         1.60% and 2.09%
 Operation and drop are those of release 1.6's layouts (run 049); standby
 was taken before release 1.6's fix (runs 038 to 046) and not again.
 
-Until run 038 these notes gave 230.7 mW for release 1.2 and 264.9 mW for
-the grade, and drops of 2.32% and 2.53% at P = 6 (run 014). Those were taken
-over the whole workload run, which is mostly power-up and kernel loading,
-and lie close to the standby figures above; P = 8's 2.30% and 2.59% (run
-019) were taken over about one frame. The macros' clock pins take their
-energy on every edge whatever the enable, so standby is not far below
-operation.
+The macros' clock pins take their energy on every edge whatever the enable,
+so standby is not far below operation.
 
 Test
 ----
@@ -275,35 +272,33 @@ Bumps in a row      x = 25 um, then every 50    x = 50 um, then every 50
 Pad                 16 um, feeding its rail's   16 um, feeding its rail's
                     M9 straps under it          M9 straps under it
 Bumps and points    28 bumps, 304 points        28 bumps, 288 points
-Worst drop          2.65% (run 038)             2.97% (run 038)
 ==================  ==========================  ==========================
 
-The insertion delay of ``clk`` at SS is 350.3 ps over every register and
-macro clock pin (run 019), against 324.6 ps for the release, so a chip that
-places both kinds of block must balance ``clk`` to each on its own. The
-drop figures rest on the macros' Liberty power and the specification's
-macro figures, as for the release.
+The worst drop per rail is in the table of section Power; it rests on the
+macros' Liberty power and the specification's macro figures, as for the
+release. The insertion delay of ``clk`` at SS is 360.0 ps over every
+register and macro clock pin, against 328.3 ps at P = 6 (the project's
+measure, run 049), so a chip that places both kinds of block must balance
+``clk`` to each on its own.
 
 Release 1.2
 -----------
 
-Release 1.2 at P = 6 is the base layout of ``signoff/fdc_base.toml`` with
-the read-to-clear counters made in metal. ``make`` builds the base in
-``build/base``, applies the change to a copy of its routed block and writes
-the hand-off set under ``build/eco/handoff/``. The outline, pins, pin order,
-placement, base layers, M5 to M9 and the clock tree are those of the base.
+Release 1.2 made ``SYNC_ERRORS``, ``EMPTY_CYCLES``, ``RELOCKS`` and
+``SWAPS_IGNORED`` clear on a read as well as on a write, and put spare cells
+into every block. At P = 6 it was delivered as a metal-only change of the
+base layout of ``signoff/fdc_base.toml``: 12 spares (four AO22 pairs and four
+NOR2), which re-spun M1 to M4 and V1 to V3 (run 026). That patch is
+``eco/read_clear.eco``, kept outside the build (README, section Earlier
+metal changes). At P = 8 the derivative took the change and its spares
+through the normal flow, so its layout differed from release 1.1.
 
-* Every block carries 1,391 spare cells at P = 6 and 1,735 at P = 8 in
-  clusters named ``spare_c*``, each with its own TIELO and TIEHI. A later
-  metal fix at the chip can take them. ``eco/metal_p6.eco`` names the 42
-  that release 1.2 uses at P = 6.
-* The metal change of release 1.2 re-spins M1 to M7 and V1 to V6 against
-  the base (run 048). M8, M9 and V7 to V9 are the base's.
+* Spare cells lie in clusters named ``spare_c*``, each with its own TIELO
+  and TIEHI, for a later metal fix at the chip (their counts are under
+  Release 1.6).
 * The counters' access is RC/WC (interface document). Software that read a
   counter and then cleared it by a write now loses nothing between the two,
   and the clearing write may be left out.
-* At P = 8 the derivative takes the same change and spares through the
-  normal flow, so its layout differs from release 1.1.
 
 Speed grades
 ------------
@@ -330,7 +325,6 @@ Figure                              1.4 GHz             1.6 GHz
 ``in_*`` to the first register      369 ps              280 ps
 Last register to ``out_*``          404 ps              315 ps
 Crossing bound                      714 ps              625 ps
-Power in operation                  262.5 mW (run 038)  303.6 mW (run 038)
 M8 straps, each rail                1.6 um at 8 um      2 um at 6 um
 ==================================  ==================  =========================
 
@@ -353,15 +347,15 @@ budgets, outline, signal pins, M9 straps and bump feed points are release
 1.2's at P = 6, so a chip drawn for release 1.2 takes it in its place. These
 differ:
 
-* Power in operation is 222.4 mW against 262.5 mW, and standby 153.0 mW
-  against 229.7 mW (section Power).
+* Power in operation and in standby is lower than release 1.2's (section
+  Power).
 * Each of the 20 single-port macros is clocked through a clock gate of its
   own (``u_gate`` in its memory wrapper), open in exactly the cycles in
   which the macro reads or writes, and in every cycle of reset and of scan
   shift. The four register files stay on the free clock.
-* The layout is new, so the clock insertion delay (343.4 ps at SS), the scan
-  chains' order and the hold padding are not release 1.2's. The chip
-  balances ``clk`` to the block it carries.
+* The layout is new, so the clock insertion delay (326.4 ps at SS, run
+  049), the scan chains' order and the hold padding are not release 1.2's.
+  The chip balances ``clk`` to the block it carries.
 
 Release 1.5
 -----------
@@ -370,7 +364,7 @@ Release 1.5 is release 1.4's block in a smaller outline, built by ``make
 CONFIG=fdc_compact`` into ``build/compact/`` and handed off from
 ``build/compact/handoff/`` with the same file names and views. Its function,
 ports, registers, cycle behaviour, resets, start-up, clock, port budgets and
-power in operation (226.1 mW, run 049) follow release 1.4. It is a different
+power in operation (section Power) follow release 1.4. It is a different
 footprint: its outline, pin positions, supply straps and bump map are its
 own, and a chip drawn for release 1.2 or 1.4 does not take it in their
 place.
@@ -390,7 +384,6 @@ Test pins, west            y = 6.1 to 45.2 um                   y = 6.1 to 45.2 
 M9 straps, 1.6 um          42 VDD from x = 9.024 um, 42 VSS     39 VDD from x = 9.024 um, 40 VSS
                            from 5.024 um, 8 um pitch each       from 5.024 um, 8 um pitch each
 Bumps                      28 VDD, 24 VSS                       24 VDD, 24 VSS
-Worst drop in operation    2.28% VDD, 2.50% VSS (run 049)       1.60% VDD, 2.09% VSS (run 049)
 =========================  ===================================  ===================================
 
 Pin positions are the centres of the pins from the die's southwest corner;
@@ -411,11 +404,20 @@ Release 1.6
 
 Release 1.6 keeps every footprint, pin, grid and bump map. The GDS, the
 netlists, the parasitics and the timing views of all five released designs
-are new: release 1.2 at P = 6 has a metal-only change of its base, which
-re-spins M1 to M7 and V1 to V6 (M8, M9 and V7 to V9 are the base's), and the
-other four are laid out again, with new scan chain orders and hold padding.
-Software sees the fixes only in the first blocks of a lock that starts with
-a swap request and in ``OUTPUT_HIGH_WATER`` read after a clear.
+are new. Software sees the fixes only in the first blocks of a lock that
+starts with a swap request and in ``OUTPUT_HIGH_WATER`` read after a clear.
+
+* Release 1.2 at P = 6 takes the fix as a metal-only change of the base, on
+  top of release 1.2's: ``make`` builds the base in ``build/base``, applies
+  ``eco/metal_p6.eco`` to a copy of its routed block and writes the hand-off
+  set under ``build/eco/handoff/``. The patch takes 42 of the base's 1,391
+  spares, release 1.2's 12 and 30 more, and re-spins M1 to M7 and V1 to V6
+  (run 048). M8, M9, V7 to V9 and the pad layer are the base's, as are the
+  outline, the pins and their order, the placement, the base layers and the
+  clock tree, whose nets are none of the 109 routed again.
+* The other four are laid out again, with new scan chain orders and hold
+  padding, and carry free spares of their own: 1,709 at P = 8, and 1,430,
+  1,437 and 1,211 in releases 1.3, 1.4 and 1.5 (run 049).
 
 Not run
 -------

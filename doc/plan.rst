@@ -976,9 +976,9 @@ The ECO is found and made in four steps:
   for opens and router markers over the whole block, extracted and timed. No
   repair and no placement runs.
 
-New wire lies on M2 to M4. The router routes anew a net that has wire above
-its top layer, so a net that only gains a pin can lose segments above M4; the
-stage's report of changed layers is read after every patch. The counters
+The router routes anew a net that has wire above its top layer, so a net
+that only gains a pin can lose segments above M4; the stage's report of
+changed layers is read after every patch. The counters
 alone changed M1 to M4 and V1 to V3 (run 026).
 
 Lock-cycle swap and output high-water at P = 6
