@@ -63,6 +63,7 @@ Run  Stage reached    WNS SS     TNS       Hold FF       Overflow  DRC  Area um2
 048  P = 6 metal fix  +39.4 ps   0         +6.7 ps                 0    45,725     33b8189
 049  sign-off, 5      +55.6 ps   0         +3.2 ps                 0    45,725     b1f9005
 050  CI, 6 designs                                                                  1c4431d
+051  CI, 6 designs                                                                  7720d43
 ===  ===============  =========  ========  ============  ========  ===  =========  ===========
 
 Runs 043 to 046 are release 1.5, release 1.4's block in the chip's smaller
@@ -107,4 +108,5 @@ wide for M8, and 290 spacing markers), with their figures.
 Runs 048 to 050 are release 1.6: the lock-cycle swap and high-water fix as a
 metal change at P = 6 (048, the flow's own timing of the changed block), the
 sign-off of all five released designs (049, P = 6 shown, the others in its
-record) and CI (050).
+record) and CI (050). Run 051 is CI on release 1.6's code with its records
+mended.
